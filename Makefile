@@ -121,6 +121,16 @@ layer-rc: $(STAMPS)/route.done
 	ROUTED_DB=$(RESULTS)/5_route.odb LAYER_RC_OUTPUT=flow/layer_rc.tcl \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/extract_layer_rc.tcl
 
+# IR sources from the bump model over the power grid of the floorplan. The
+# file is committed; make signoff writes it again from the final database
+# and stops when the committed one differs.
+BUMP_SOURCES = signoff/gumiho_ann.bumps.toml
+BUMP_DB ?= $(RESULTS)/2_floorplan.odb
+.PHONY: bump-sources
+bump-sources:
+	BUMP_DB=$(BUMP_DB) BUMP_OUTPUT=$(BUMP_SOURCES) BUMP_SOURCE="the floorplan stage" \
+	  openroad -exit -no_init -threads 1 scripts/bump_sources.tcl
+
 # sign-off of a clean checkout of HEAD, rebuilt to GDS. The command reads
 # the sources here and the layout there, so the working tree must match HEAD.
 # It runs even when an own check fails, so that every failure is reported.
@@ -132,6 +142,9 @@ signoff:
 	mkdir -p $(CLEAN_TREE)
 	git archive HEAD | tar -x -C $(CLEAN_TREE)
 	$(MAKE) -C $(CLEAN_TREE) final NUM_CORES=$(NUM_CORES)
+	BUMP_DB=$(CLEAN_RESULTS)/6_final.odb BUMP_OUTPUT=$(BUILD)/bumps_final.toml BUMP_SOURCE="the floorplan stage" \
+	  openroad -exit -no_init -threads 1 scripts/bump_sources.tcl
+	cmp $(BUILD)/bumps_final.toml $(BUMP_SOURCES) || { echo "signoff: $(BUMP_SOURCES) does not match the final power grid; run make bump-sources"; exit 1; }
 	status=0; \
 	$(MAKE) -C $(CLEAN_TREE) -k check-floorplan own_checks NUM_CORES=$(NUM_CORES) \
 	  SCAN_FLUSH_DB=$(CLEAN_RESULTS)/6_final.odb CLOCK_TREE_DB=$(CLEAN_RESULTS)/6_final.odb \
