@@ -1,4 +1,5 @@
-include = "signoff/gumiho_ann.limits.toml"
+# IR sources: generated from the bump model by make bump-sources
+include = ["signoff/gumiho_ann.limits.toml", "signoff/gumiho_ann.bumps.toml"]
 design = "design.json"
 
 # make signoff points results at the clean checkout's build
