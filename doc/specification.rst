@@ -443,13 +443,22 @@ core needs about 31,000 um2. At 3:2 this is a core of about 216 x 144 um.
 
 The trial synthesis gave 97,823 cells and 21,827 um2 with the SRAMs at four
 lanes, so the flow sizes the core from the synthesized area instead
-(``flow/outline.tcl``). The first placement had a core of 255.74 x 170.64 um
-at 52.6% (run 02), and the outline grows with the RTL's area until RTL
-freeze, which has not been declared. The positions below are the plan's for
-216 x 144 um. The flow keeps the column, channel and central-channel widths
+(``flow/outline.tcl``), with each plain flop counted at the area of its scan
+replacement. For the frozen RTL (see RTL freeze below) this is 22,383 um2,
+which gives a core of 253.584 x 168.480 um and a die of 257.904 x 172.800 um
+(44,566 um2). The positions below are the plan's for 216 x 144 um. The flow keeps the column, channel and central-channel widths
 and gives the rest to the bands, which were 54.4 and 54.1 um wide in run 02.
 
 Signals route on M1 to M7. M8 and M9 carry only power.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit dcdb5a4, the last change to ``rtl/``. The
+outline above and every layout run from then on are built from it. A later
+change to the RTL needs a reason from a timing or sign-off report, a design
+review item or a failing test, and that reason is given in the commit and in
+the record of the run that shows it.
 
 Macros, channels and bands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -568,7 +577,12 @@ The standard cells are fed by M1 and M2 rails along the rows, with straps on
 M5 to M9. M5 straps cross each SRAM and connect to its M4 supply pins. Power
 enters at the chip's bumps, which are modelled as 16 um pads on a 50 um pitch
 for each rail (VDD and VSS). These pads, and not the strap ends, are the
-sources for the IR analysis.
+sources for the IR analysis. VDD pads are centred at (25 + 50i, 25 + 50j) um
+from the die's origin and VSS pads at (50 + 50i, 50 + 50j) um, 15 of each on
+the frozen outline. The M9 straps run at a pitch of 10.8 um, half that of M8,
+so that every pad covers at least one strap of its rail, and each pad feeds
+its rail's M9 straps at points 4 um apart under it
+(``scripts/bump_sources.tcl``).
 
 Clock tree
 ~~~~~~~~~~
