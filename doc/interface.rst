@@ -564,6 +564,12 @@ replayed write of LOAD_DATA_HIGH stores {data, 0} in word 0 of the centroid
 store. A load that meets a core reset must therefore be repeated from its
 first word.
 
+The core takes a pending access as soon as its own reset has ended. For a
+write that sets CTRL.ENABLE, whose request was sampled on ``cfg_clk`` before
+``core_rst_n`` rose and not cut off by a ``cfg_clk`` reset, ``s_query_tready``
+first rises at the seventh ``core_clk`` edge after ``core_rst_n`` rises (the
+fifth after the synchronized reset releases).
+
 A ``cfg_clk`` reset alone abandons the access at the port: no ``reg_ack`` is
 given for it. The core completes an access that it has already taken, so an
 access cut off by a ``cfg_clk`` reset may or may not have been performed. A

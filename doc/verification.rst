@@ -44,7 +44,9 @@ runs are listed in design.json and named in the design review table.
    * - ``test=core_reset``, ``test=cfg_reset``, ``test=both_resets``
      - each reset alone in mid-traffic, both together, from a random start,
        swept over every cycle of a register transfer, and an access in the
-       first cycle after each reset
+       first cycle after each reset; in ``test=core_reset`` also a write of
+       CTRL.ENABLE requested during a core reset, with the edge at which
+       ``s_query_tready`` first rises
    * - ``test=control``
      - ENABLE cleared mid-packet, BUDGET and DESC_BASE written during a
        search, result stream held low
@@ -55,17 +57,59 @@ Results
 At commit 1c15088, ``signoff run --only design,bench,coverage,mutants``
 passed all twelve runs in 10.9 s of simulation, with the workload at 1,164
 cycles per query, 99.9% of lines and 99.2% of branches covered, and 28 of 30
-mutants drawn over all modules and 20 of 20 in control logic caught. The two
-survivors have no better test yet:
+mutants drawn over all modules and 20 of 20 in control logic caught.
 
-- The core reset synchronizer's first stage without its reset. The reset
-  then releases one edge early. The interface gives only the earliest edge
-  at which a port may act after a reset, and this mutant stays within it. A
-  test needs the exact release timing stated in the interface.
-- ``u_registers.read_pending_q`` stuck at 1. From reading the RTL, it changes
-  nothing at the ports, because the only result it lets through reaches one
-  register that is overwritten before use. This is reasoning, not a proof,
-  and signoff's prover did not decide it within its time limit.
+A check of an ENABLE write made during a core reset was then added to
+``test=core_reset`` (task ``enable_written_in_core_reset``, four rounds). A
+write of CTRL.ENABLE is requested while ``core_rst_n`` is low, and
+``s_query_tready`` must first rise at the ``core_clk`` edge that the interface
+gives under Resets. The figures in the second column were taken with that
+check in place, in the working tree just before it was committed, with
+``signoff run --only design,bench`` and ``signoff run --only mutants``.
+Coverage was not run again. The same twelve runs without the check took
+11.7 s of simulation on that machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 1c15088
+     - With the reset check
+   * - bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - simulation time of the twelve runs
+     - 10.9 s
+     - 11.9 s
+   * - workload cycles per query
+     - 1,164
+     - 1,164
+   * - lines and branches covered
+     - 99.9% and 99.2%
+     - not run
+   * - mutants caught, all modules
+     - 28 of 30
+     - 29 of 30
+   * - mutants caught, control logic
+     - 20 of 20
+     - 20 of 20
+
+The core reset synchronizer's first stage without its reset is now caught.
+That stage then keeps its 1 through a core reset, so the synchronized reset
+releases one edge early, and the new check reports ``s_query_tready first
+high at core_clk edge 6 after core_rst_n rose, expected 7``. It failed the
+same way on a copy of the RTL with that reset removed.
+
+The one survivor is ``u_registers.read_pending_q`` stuck at 1. From reading
+the RTL, it changes nothing at the ports. The register only qualifies
+``load_rdata_valid``, which rises only for a performed read of LOAD_DATA_LOW
+and while ``read_pending_q`` is 1 in the design as well. The exception is a
+core reset that asserts in the cycle before the read data returns, since
+``load_rdata_valid`` then still rises once inside the reset. The mutant then
+loads ``rdata_q``, while ``read_high_q`` and ``done_q`` are held by the reset as
+in the design. ``rdata_q`` is written again at every edge that sets
+``done_q``, so the stale value never reaches ``reg_rdata``. This is reasoning,
+not a proof, and signoff's prover did not decide it within its time limit.
 
 Not run yet: gate-level simulation of the synthesized and final netlists,
 the scan flush simulation of every chain on the final netlist, and the

@@ -11,6 +11,7 @@ module gumiho_ann_tb;
   localparam int ACCESS_TIMEOUT = 4000;
   localparam real RUN_LIMIT_NS = 2.0e6;
   localparam real LOAD_CFG_PERIOD = 1.2;
+  localparam int ENABLE_READY_EDGE = 7;
 
   typedef enum int {
     DURING_PACKET,
@@ -846,6 +847,49 @@ module gumiho_ann_tb;
     configure(BUDGET, intended_budget);
   endtask
 
+  // a write of ENABLE requested in a core reset is performed after it, and s_query_tready first rises at a
+  // fixed core_clk edge counted from core_rst_n rising
+  task automatic enable_written_in_core_reset(input int rounds);
+    logic [31:0] unused;
+    bit done;
+    int edges;
+    int ready_edge;
+    for (int round = 0; round < rounds; round++) begin
+      wait_answered();
+      next_edge();
+      inside_cycle();
+      ready_edge = 0;
+      fork
+        pulse_resets(1'b1, 1'b0);
+        begin
+          wait (!core_rst_n);
+          #(real'(draw(10)));
+          register_access(1'b1, CTRL, 32'h1, unused, done);
+        end
+        begin
+          @(posedge reg_req);
+          @(posedge cfg_clk);
+          if (core_rst_n) fail("write of CTRL not sampled on cfg_clk before core_rst_n rose");
+          @(posedge core_rst_n);
+          edges = 0;
+          while (ready_edge == 0 && edges < 4 * ENABLE_READY_EDGE) begin
+            @(posedge core_clk);
+            #0.01;
+            edges++;
+            if (s_query_tready) ready_edge = edges;
+          end
+        end
+      join
+      if (!done) fail("write of CTRL made in a core reset not acknowledged");
+      if (ready_edge == 0) fail("s_query_tready never high after a write of CTRL made in a core reset");
+      if (ready_edge != ENABLE_READY_EDGE) begin
+        fail($sformatf("s_query_tready first high at core_clk edge %0d after core_rst_n rose, expected %0d",
+                       ready_edge, ENABLE_READY_EDGE));
+      end
+      restore_after_core_reset();
+    end
+  endtask
+
   function automatic logic [31:0] read_error_status();
     return (error_beats_accepted != error_beats_at_reset) ? STATUS_READ_ERR : 32'h0;
   endfunction
@@ -1159,6 +1203,7 @@ module gumiho_ann_tb;
     reload_with_resets(core, cfg);
     sweep_register_transfer(core, cfg);
     if (!core) hold_through_cfg_reset();
+    if (core && !cfg) enable_written_in_core_reset(4);
 
     // tables and registers still serve a full pass
     result_stalls = 1'b0;
