@@ -82,7 +82,7 @@ place: $(STAMPS)/place.done
 ORFS_LAYOUT = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/layout.mk HOLD_CELLS="$(HOLD_CELLS)"
 
 $(STAMPS)/cts.key: FORCE $(STAMPS)/global_place.key
-	$(call content_key,$@,$(STAMPS)/global_place.key flow/layout.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl constraints/gumiho_ann.flow.sdc,$(HOLD_CELLS))
+	$(call content_key,$@,$(STAMPS)/global_place.key flow/layout.mk flow/clock_tree.tcl flow/clock_gate_split.tcl flow/clock_tree_repair.tcl constraints/gumiho_ann.flow.sdc,$(HOLD_CELLS))
 
 $(STAMPS)/global_route.key: FORCE $(STAMPS)/cts.key
 	$(call content_key,$@,$(STAMPS)/cts.key flow/global_route.tcl,)

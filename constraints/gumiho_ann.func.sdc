@@ -73,12 +73,15 @@ set_input_delay {*}$cfg_outside -min 0 [get_ports {reg_req reg_we reg_addr[*] re
 set_output_delay {*}$cfg_outside -max 4000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# scan ports, half the period outside the block
+# scan ports
+# Nothing outside samples or drives the chains in this mode, so the core
+# chains' ports get 100 ps outside the block and the cfg_clk chain half of
+# its period.
 set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max 588 $scan_core_in
+set_input_delay {*}$core_outside -max 100 $scan_core_in
 set_input_delay {*}$core_outside -min 0 $scan_core_in
-set_output_delay {*}$core_outside -max 588 $scan_core_out
+set_output_delay {*}$core_outside -max 100 $scan_core_out
 set_output_delay {*}$core_outside -min 0 $scan_core_out
 set_input_delay {*}$cfg_outside -max 5000 [get_ports {scan_in[8]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[8]}]

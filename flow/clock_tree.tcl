@@ -53,3 +53,6 @@ set core [$block getCoreArea]
 $root setLocation [expr {[$pin_box xMin] - [[$root getMaster] getWidth] / 2}] [$core yMin]
 $root setPlacementStatus PLACED
 global_connect
+
+# clock gates split by location
+source [file join [file dirname [info script]] clock_gate_split.tcl]

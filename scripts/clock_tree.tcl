@@ -25,52 +25,84 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   set parasitics "estimated from placement, clock wires on M5"
 }
 
-# core_clk flop and SRAM clock pins
-set sinks {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend sinks $pin
+# The arrival at the clock pin's own load holds the delay of the driving
+# cell that the constraints put outside the block, so insertion is counted
+# from there. The cfg_clk tree has no root buffer and is counted from the
+# pin's first load in the same way.
+proc source_arrival {clock} {
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
+  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    error "$clock drives no pin"
   }
-}
-set flops [llength $sinks]
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *]] {
-  if {[get_property $pin lib_pin_name] eq "clk"} {
-    lappend sinks $pin
+  set earliest ""
+  foreach pin $loads {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
   }
+  return $earliest
 }
-set srams [expr {[llength $sinks] - $flops}]
-if {$flops == 0 || $srams != 13} {
-  error "$flops flop and $srams SRAM clock pins found on core_clk"
-}
-
-# rising-edge arrivals, late, with the constraints' derates
-set arrivals {}
-foreach pin $sinks {
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    error "no clock arrival at [get_full_name $pin]"
-  }
-  lappend arrivals [list $arrival [get_full_name $pin]]
-}
-set arrivals [lsort -real -index 0 $arrivals]
-lassign [lindex $arrivals 0] earliest earliest_pin
-lassign [lindex $arrivals end] latest latest_pin
-set skew [expr {$latest - $earliest}]
 
 puts "clock_tree: $corner corner, parasitics $parasitics"
-puts "clock_tree: $flops flop and $srams SRAM clock pins on core_clk"
-puts [format "clock_tree: earliest %.1f ps at %s" $earliest $earliest_pin]
-puts [format "clock_tree: latest %.1f ps at %s" $latest $latest_pin]
-set over 0
-foreach entry $arrivals {
-  if {[lindex $entry 0] > $insertion_limit} {
-    incr over
+set failed 0
+foreach clock {core_clk cfg_clk} {
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend sinks $pin
+    }
+  }
+  set flops [llength $sinks]
+  if {$clock eq "core_clk"} {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *]] {
+      if {[get_property $pin lib_pin_name] eq "clk"} {
+        lappend sinks $pin
+      }
+    }
+  }
+  set srams [expr {[llength $sinks] - $flops}]
+  if {$flops == 0 || ($clock eq "core_clk" && $srams != 13)} {
+    error "$flops flop and $srams SRAM clock pins found on $clock"
+  }
+  set source [source_arrival $clock]
+
+  # rising-edge arrivals, late, with the constraints' derates
+  set arrivals {}
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [list [expr {$arrival - $source}] [get_full_name $pin]]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] earliest earliest_pin
+  lassign [lindex $arrivals end] latest latest_pin
+  set skew [expr {$latest - $earliest}]
+  set over 0
+  foreach entry $arrivals {
+    if {[lindex $entry 0] > $insertion_limit} {
+      incr over
+    }
+  }
+
+  puts "clock_tree: $clock, $flops flop and $srams SRAM clock pins, counted from its pin's load at [format %.1f $source] ps"
+  puts [format "clock_tree: %s earliest %.1f ps at %s" $clock $earliest $earliest_pin]
+  puts [format "clock_tree: %s latest %.1f ps at %s" $clock $latest $latest_pin]
+  puts [format "clock_tree: %s median %.1f ps" $clock [lindex $arrivals [expr {[llength $arrivals] / 2}] 0]]
+  puts [format "clock_tree: %s insertion %.1f ps at most, %d pins over %.0f ps" $clock $latest $over $insertion_limit]
+  puts [format "clock_tree: %s skew %.1f ps (limit %.0f ps)" $clock $skew $skew_limit]
+  if {$over > 0 || $skew > $skew_limit} {
+    set failed 1
   }
 }
-puts [format "clock_tree: insertion %.1f ps at most, %d pins over %.0f ps" $latest $over $insertion_limit]
-puts [format "clock_tree: skew %.1f ps (limit %.0f ps)" $skew $skew_limit]
 
-if {$over > 0 || $skew > $skew_limit} {
+if {$failed} {
   puts "CLOCK TREE FAIL: $corner corner"
   exit 1
 }

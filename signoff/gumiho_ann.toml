@@ -20,8 +20,9 @@ name = "shift"
 sdc = ["constraints/gumiho_ann.shift.sdc"]
 
 # The specification budgets no clock, reset or test port in functional mode.
-# These entries hold their drivers and loads to those of the other ports, and
-# time the scan ports with half of their clock's period outside the block.
+# These entries hold their drivers and loads to those of the other ports. The
+# scan ports carry nothing in this mode, so the core chains' ports get 100 ps
+# outside the block and the cfg_clk chain half of its period.
 [[timing.port]]
 name = "core_*"
 modes = ["func"]
@@ -49,8 +50,8 @@ load_ff = 4
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
