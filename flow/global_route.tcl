@@ -1,5 +1,8 @@
-# clock trunks on M5 to M7
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
+# Clock nets take the same layers as signals. Held to M5 to M7, the tree's
+# nets detoured on the first global route of the frozen RTL, and the slow
+# corner's WNS at global route was -266 ps against -162 ps with M2 to M7
+# (func constraints, no repair). The trunks keep their spacing rule.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Repair after global routing aims at this stage's margin of +35 ps, not the
 # +120 ps of placement, and works the worst tenth of the failing endpoints
