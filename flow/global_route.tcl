@@ -11,3 +11,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # after 17 minutes.
 set ::env(SETUP_SLACK_MARGIN) 35
 set ::env(TNS_END_PERCENT) 10
+
+# The clock gates' enable nets reach more copies than the tree stage saw, and
+# repair must be able to buffer them at the gates' ENA pins. No other clock
+# gate master is allowed, so repair cannot resize the gates themselves.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
