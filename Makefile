@@ -12,7 +12,7 @@ RESULTS := $(WORK_HOME)/results/asap7/gumiho_ann/$(FLOW_VARIANT)
 STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 export FLOW_HOME
 
-.PHONY: all synth floorplan place cts global-route route final ci-place check-floorplan \
+.PHONY: all synth floorplan place cts global-route route eco final ci-place check-floorplan \
   layer-rc signoff trial-synth platform FORCE
 all: place
 
@@ -97,13 +97,23 @@ $(STAMPS)/global_route.done: $(STAMPS)/global_route.key $(STAMPS)/cts.done
 
 $(STAMPS)/route.done: $(STAMPS)/global_route.done
 	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/route.done
+# timing ECO on the routed database: its result replaces 5_route.odb
+$(STAMPS)/eco.key: FORCE $(STAMPS)/global_route.key
+	$(call content_key,$@,$(STAMPS)/global_route.key flow/eco.tcl,)
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/eco.done
 	$(ORFS_LAYOUT) do-finish do-gds
 	touch $@
 
 cts: $(STAMPS)/cts.done
+eco: $(STAMPS)/eco.done
 global-route: $(STAMPS)/global_route.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
