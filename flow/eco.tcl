@@ -39,8 +39,9 @@ proc net_shapes {block} {
 remove_fillers
 set before [net_shapes $block]
 
-# hold first, with the delay cells, then setup
+# slew and capacitance from extraction, then hold with the delay cells, then setup
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $::env(HOLD_CELLS)

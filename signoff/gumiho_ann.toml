@@ -55,8 +55,55 @@ output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# power from the search of the workload, with cfg_clk at its own period
+# through the table load too
+[power]
+workload = "test=workload +cfg_steady"
+from_ns = "search_start_ns"
+to_ns = "search_end_ns"
+
 [[macro]]
 name = "fakeram_256x64"
+
+# clock and reset crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released by its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage1_q", "u_cfg_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "cfg_clk reset, asserted asynchronously and released by its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_register_bridge.u_core_state_sync.stage1_q"]
+modes = ["func"]
+reason = "the register port requester sees the core reset through a two-stage cfg_clk synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.request_q", "u_register_bridge.acknowledge_q"]
+modes = ["func"]
+reason = "register bridge request and acknowledge levels, two stages each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.request_address_q", "u_register_bridge.request_wdata_q", "u_register_bridge.request_write_q"]
+modes = ["func"]
+reason = "access address, data and direction held while the request level crosses, taken on its synchronized edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.read_data_q"]
+modes = ["func"]
+reason = "read data held while the acknowledge level crosses, taken on its synchronized edge"
 
 # scan flops and chains are added after synthesis
 [[inserted]]

@@ -452,9 +452,11 @@ module gumiho_ann_tb;
 
   // bulk transfers run cfg_clk near the core_clk rate: a faster cfg_clk saves few core_clk cycles an access and
   // costs more in its own edges
+  // +cfg_steady keeps cfg_clk at its own period throughout, as the power
+  // workload must run it
   task automatic bulk_cfg_clock(input bit fast);
     @(posedge cfg_clk);
-    cfg_period = fast ? LOAD_CFG_PERIOD : run_cfg_period;
+    cfg_period = fast && !$test$plusargs("cfg_steady") ? LOAD_CFG_PERIOD : run_cfg_period;
   endtask
 
   task automatic load_tables();
@@ -917,8 +919,10 @@ module gumiho_ann_tb;
     power_on();
     load_tables();
     configure(CTRL, 32'h1);
+    $display("FIGURE search_start_ns %0.0f", $realtime);
     foreach (steps[s]) run_step(s);
     wait_answered();
+    $display("FIGURE search_end_ns %0.0f", $realtime);
     if (first_beat_cycle < 0 || last_result_cycle < first_beat_cycle) fail("workload timing not recorded");
     cycles = last_result_cycle - first_beat_cycle;
     $display("workload: %0d queries in %0d core_clk cycles", queries.size(), cycles);
