@@ -65,6 +65,27 @@ to_ns = "search_end_ns"
 [[macro]]
 name = "fakeram_256x64"
 
+# outputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]"]
+reason = "reads are 64-byte beats on 64-byte aligned addresses"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "a burst is at most 16 beats"
+
+[[allow]]
+what = "constant_output"
+names = ["m_result_tdata[31]", "m_result_tdata[56]", "m_result_tdata[57]", "m_result_tdata[58]", "m_result_tdata[59]", "m_result_tdata[60]", "m_result_tdata[61]", "m_result_tdata[62]", "m_result_tdata[95]", "m_result_tdata[120]", "m_result_tdata[121]", "m_result_tdata[122]", "m_result_tdata[123]", "m_result_tdata[124]", "m_result_tdata[125]", "m_result_tdata[126]"]
+reason = "each result entry has seven zero bits above its ID, and a squared distance has a zero sign bit"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "a burst returns exactly ARLEN + 1 beats, so the interface does not check RLAST"
+
 # clock and reset crossings
 [[crossing]]
 scheme = "reset"
