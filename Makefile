@@ -145,6 +145,9 @@ bump-sources:
 # the sources here and the layout there, so the working tree must match HEAD.
 # It runs even when an own check fails, so that every failure is reported.
 CLEAN_TREE = $(BUILD)/signoff_tree
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, for
+# the record check of later runs to compare with
+SIGNOFF_RECORD ?=
 CLEAN_RESULTS = $(CLEAN_TREE)/build/flow/results/asap7/gumiho_ann/lanes4
 signoff:
 	git diff --quiet HEAD -- rtl tb constraints signoff design.json || { echo "signoff: the working tree differs from HEAD"; exit 1; }
@@ -159,7 +162,7 @@ signoff:
 	$(MAKE) -C $(CLEAN_TREE) -k check-floorplan own_checks NUM_CORES=$(NUM_CORES) \
 	  SCAN_FLUSH_DB=$(CLEAN_RESULTS)/6_final.odb CLOCK_TREE_DB=$(CLEAN_RESULTS)/6_final.odb \
 	  CLOCK_TREE_SPEF=$(CLEAN_RESULTS)/6_final.spef || status=1; \
-	signoff run signoff/gumiho_ann.toml -j $(SIGNOFF_CORES) --out build/signoff_full \
+	signoff run signoff/gumiho_ann.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff_full \
 	  -D results=$(patsubst $(PROJECT)/%,%,$(CLEAN_TREE))/build/flow/results/asap7/gumiho_ann/lanes4 || status=1; \
 	exit $$status
 

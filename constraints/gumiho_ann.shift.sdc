@@ -32,6 +32,8 @@ set_timing_derate -late $sram_late -cell_check $sram_cells
 set_case_analysis 1 [get_ports scan_en]
 # shift mode: the tester drives both resets straight to the logic
 set_case_analysis 1 [get_ports scan_mode]
+# shift mode: both resets held released while the chains shift
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -42,7 +44,7 @@ set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
 # core_clk ports and chains 0 to 7
-set core_in [get_ports {core_rst_n s_query_tdata[*] s_query_tvalid s_query_tlast m_axi_arready m_axi_rdata[*] m_axi_rresp[*] m_axi_rlast m_axi_rvalid m_result_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_in [get_ports {s_query_tdata[*] s_query_tvalid s_query_tlast m_axi_arready m_axi_rdata[*] m_axi_rresp[*] m_axi_rlast m_axi_rvalid m_result_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_out [get_ports {s_query_tready m_axi_araddr[*] m_axi_arlen[*] m_axi_arvalid m_axi_rready m_result_tdata[*] m_result_tvalid m_result_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 2500 $core_in
 set_input_delay {*}$core_outside -min 0 $core_in
@@ -50,7 +52,7 @@ set_output_delay {*}$core_outside -max 2500 $core_out
 set_output_delay {*}$core_outside -min 0 $core_out
 
 # cfg_clk ports and chain 8
-set cfg_in [get_ports {cfg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[8]}]
+set cfg_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[8]}]
 set cfg_out [get_ports {reg_ack reg_rdata[*] scan_out[8]}]
 set_input_delay {*}$cfg_outside -max 2500 $cfg_in
 set_input_delay {*}$cfg_outside -min 0 $cfg_in

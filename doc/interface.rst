@@ -587,4 +587,5 @@ In the ``shift`` mode (``scan_en`` and ``scan_mode`` at 1) both clocks run at
 100 MHz. There are eight ``core_clk`` chains and one ``cfg_clk`` chain,
 ``scan_in[c]`` to ``scan_out[c]``. Each clock gate is open while ``scan_en`` is
 1. With ``scan_mode`` at 1 the reset synchronizers pass their reset pin
-straight through, so the tester controls both resets.
+straight through, so the tester controls both resets. Both resets are held high
+while the chains shift, and are driven only between patterns.

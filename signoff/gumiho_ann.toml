@@ -131,3 +131,4 @@ reason = "read data held while the acknowledge level crosses, taken on its synch
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
+reason = "scan flops, chains and their ports are added by the flow after placement; the RTL ties scan_out to 0"
