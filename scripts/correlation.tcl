@@ -22,12 +22,30 @@ set ::clock_tree_built 1
 read_sdc $::env(CORRELATION_SDC)
 set_propagated_clock [all_clocks]
 
+# routed length from the wire's segments; dbWire's own length counts more
+# than the wire, and put nearly every net over 20 um
+proc routed_length {wire} {
+  set length 0
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      if {![$box isSegment]} continue
+      incr length [expr {max([$box getDX], [$box getDY]) - min([$box getDX], [$box getDY])}]
+    }
+  }
+  return $length
+}
+
 # signal nets over 20 um of routed wire, with their driver and sinks
 set long_nets {}
 foreach net [get_nets *] {
   set db_net [sta::sta_to_db_net $net]
   if {[$db_net getSigType] ne "SIGNAL" || [$db_net getWire] eq "NULL"} continue
-  if {[[$db_net getWire] getLength] < 20 * $dbu} continue
+  if {[routed_length [$db_net getWire]] < 20 * $dbu} continue
   set driver ""
   set sinks {}
   foreach pin [get_pins -quiet -of_objects $net] {
@@ -42,16 +60,21 @@ foreach net [get_nets *] {
   }
 }
 
+# unconstrained pins read as infinite arrivals
+proc finite {value} {
+  return [expr {[string is double -strict $value] && $value > -1e20 && $value < 1e20}]
+}
+
 proc wire_delays {long_nets} {
   set delays {}
   foreach entry $long_nets {
     lassign $entry name driver sinks
     set start [get_property $driver arrival_max_rise]
-    if {![string is double -strict $start]} continue
+    if {![finite $start]} continue
     set delay 0.0
     foreach sink $sinks {
       set end [get_property $sink arrival_max_rise]
-      if {[string is double -strict $end] && $end - $start > $delay} {
+      if {[finite $end] && $end - $start > $delay} {
         set delay [expr {$end - $start}]
       }
     }
@@ -64,7 +87,7 @@ proc endpoint_slacks {} {
   set slacks {}
   foreach pin [concat [all_registers -data_pins] [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *] -filter "direction == input"] [all_outputs]] {
     set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < 1e20} {
+    if {[finite $slack]} {
       dict set slacks [get_full_name $pin] $slack
     }
   }
@@ -74,7 +97,7 @@ proc endpoint_slacks {} {
 # estimate from a fresh global route, as the flow routes it
 source $::env(PLATFORM_SETUP)/set_rc.tcl
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] .. flow global_route.tcl]
 global_route
 estimate_parasitics -global_routing
 set estimated_delays [wire_delays $long_nets]
