@@ -80,3 +80,21 @@ reports at the last stage reached. A record of each run is beside this file.
      - 
      - 
      - 22,952
+   * - `06_release <06_release.rst>`_
+     - 5d5bf8c
+     - GDS and full sign-off (``make signoff``)
+     - -30.4 (sign-off, func SS)
+     - -4.34 (flow, routed)
+     - +9.6 (sign-off, func FF)
+     - 0
+     - 8 (router, M4)
+     - 24,620 with the SRAMs
+   * - `clock_tree_frozen_rtl <clock_tree_frozen_rtl.rst>`_
+     - 5d5bf8c (databases of run 06)
+     - clock tree and global route, scratch sessions
+     - -266 and -162 (clock on M5 to M7, M2 to M7)
+     - -19.1 and -6.0
+     - 
+     - 0
+     - 
+     - 

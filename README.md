@@ -9,42 +9,46 @@ descriptors with their FP32 squared distances. Four distance lanes do the
 arithmetic, exactly, at 850 MHz. The block is one flat ASAP7 layout built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![placed block](runs/placed.png)
+![routed block](runs/06_release.png)
 
-The picture is the block after detailed placement (run 05): the four SRAM
-columns stand on the south edge around the lane channels, the bucket table in
-the north-east corner.
+The picture shows the standard cells of the routed block from the first full
+sign-off (run 06), fill left out: the four centroid bank columns stand on
+the south edge around the lane channels, the bucket table in the north-east
+corner.
 
 ## Status
 
-The RTL, the reference model and the testbench are complete, and every
-testbench run passes. The flow runs through detailed placement with setup
-met at the slow corner, but short of the specification's +120 ps margin at
-that stage. The clock tree, routing and the full sign-off have not been run
-on this RTL, so the block is not signed off. Figures come from commit
-1c15088 (run 05) unless a row names another.
+The RTL is frozen at commit dcdb5a4. The block has been taken from a clean
+checkout to GDS and through the full sign-off once (run 06, layout from
+commit 5d5bf8c), which ended with SIGNOFF FAIL. The block is not signed off.
+Run 07 (commit 64f727b onwards) splits the clock gates, relaxes the shift
+enable and routes the clock on M2 to M7; its figures are given where they
+exist. Figures come from run 06 unless a row names another run.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| workload cycles per query | at most 1,176 | 1,164 | bench `test=workload` | met |
-| testbench runs | all pass | 12 of 12 | `signoff --only bench` | met |
-| line and branch coverage | at least 90% | 99.9% and 99.2% (commit 1c15088) | `signoff --only coverage` | met, measured again in CI |
-| mutants caught | 85% and 70% | 93% and 100% (commit 1c15088) | `signoff --only mutants` | met, 2 survivors listed in doc/verification.rst |
-| cells | about 51,000 (ceiling 102,000) | 92,996 synthesized | 05 | over the plan |
-| utilization at start of placement | 53%, outline 3:2 | 52.6%, ratio 1.499 | 02, `make utilization` | met |
-| setup WNS after detailed placement | at least +120 ps | +6.4 ps, TNS 0, 362 endpoints under +120 | 05 | open |
-| setup WNS after CTS, global route, routed | +70, +35, 0 ps | not run on this RTL | | open |
-| hold at SS and FF | 0 ps | -7.1 ps before the clock tree | 05 | open |
-| insertion delay and skew | 350 ps and 80 ps | 313 to 370 ps and 58 ps at SS (nominal, fourth tree on the run 02 RTL) | clock_tree_first_pass | open |
-| SLVT share | at most 32% | 1.2% after placement (run 04), 8.4% after the clock tree (run 02 RTL) | 04 | met so far |
-| scan chains flushed | every chain | 9 of 9 on the placed run 02 netlist | `make scan_flush` | met so far |
-| four-state reset simulation | no unknown control output | pass, RTL and netlist | `make reset_sim` | met |
-| static IR drop | 2% per rail | not run | | open |
-| correlation | 10% wire, 15 ps slack | not run | | open |
-| sign-off | SIGNOFF PASS | not run | | open |
+| workload cycles per query | at most 1,176 | 1,164 | 06, bench `test=workload` | met |
+| testbench runs | all pass | 12 of 12, and on both netlists (gatesim) | 06 | met |
+| line and branch coverage | at least 90% | 99.9% and 99.2% | 06, also in CI | met |
+| mutants caught | 85% and 70% | 96.7% and 100% | 06 | met, 1 survivor in doc/verification.rst |
+| cells | about 51,000 (ceiling 102,000) | 92,983 synthesized | 06 | over the plan |
+| die at 53%, outline 3:2 | goal | 257.904 x 172.800 um (44,566 um2), 52.91%, ratio 1.5051 | 06 | met |
+| setup WNS after detailed placement | at least +120 ps | +6.4 ps | 06 | open |
+| setup WNS after CTS | at least +70 ps | -75.1 ps (06), +88.8 ps (07) | 06, 07 | met in 07 |
+| setup WNS after global route | at least +35 ps | -95.6 ps (06), +24.5 ps (07) | 06, 07 | open |
+| setup and hold, routed and extracted | 0 ps | sign-off func SS -30.4 ps, FF hold +9.6 ps; shift fails on the resets | 06 | open |
+| insertion delay and skew | 350 ps and 80 ps | 341 to 487 ps and 146 ps at SS, final (06); 313 to 380 ps and 67 ps at SS after the tree (07, estimate) | 06, 07 | open |
+| SLVT share | at most 32% | 1.52% | 06 | met |
+| scan chains flushed | every chain | 9 of 9 on the final netlist | 06 | met |
+| four-state reset simulation | no unknown control output | pass | 06 | met |
+| router violations | none | 8 M4 spacing at stacked SRAMs | 06 | open |
+| static IR drop | 2% per rail | not measured (power rejected) | 06 | open |
+| correlation | 10% wire, 15 ps slack | 35.7% of endpoints within 15 ps | 06 | open |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 18 checks passed | 06 | open |
 
-The per-layer R and C are still the platform's values. They will come from
-an OpenRCX extraction of this block once a routed database exists.
+Every miss stands in `signoff/pending` with its figure, and runs/06_release.rst
+gives the causes. The per-layer R and C are still the platform's values; the
+generator `flow/extract_layer_rc.tcl` has not yet written `flow/layer_rc.tcl`.
 
 ## Layout of the repository
 
@@ -56,7 +60,7 @@ an OpenRCX extraction of this block once a routed database exists.
 | `tests/cases/` | generated test cases (`model/make_cases.py`) |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | technology set-up, flow settings and hook scripts |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the project's own checks and the bump source generator |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run records and the table of runs |
@@ -79,8 +83,22 @@ committed cases, runs `signoff` on the lock, design, bench, coverage and
 mutants, takes the flow through global placement, checks the floorplan and
 scan targets, and runs `signoff --early` on the placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, `make trial-synth` (3, 4 and 6 lanes), and the
+The sign-off command is
+
+    make signoff
+
+It checks out HEAD into `build/signoff_tree`, builds it to GDS (about three
+hours on 8 threads), checks the bump sources against the final power grid,
+runs the project's own checks and then `signoff run signoff/gumiho_ann.toml`
+in both modes. It needs about 22 GB of memory in detailed routing and in the
+ECO stage.
+
+Flow targets, one stage each, each redone when the content of its inputs
+changes: `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`,
+`eco` (timing ECO on the routed database) and `final` (fill, extraction and
+GDS). Other targets: `make check-floorplan`, `make trial-synth` (3, 4 and 6
+lanes), `make bump-sources` (IR sources from the bump model), `make
+layer-rc` (per-layer R and C from extraction of the routed block), and the
 project's own checks `make scan_flush`, `reset_sim`, `stage_margins`,
 `clock_tree`, `utilization`, `slvt_share` and `correlation`. Everything is
 built under `build/`. `NUM_CORES` sets the thread count (default 8).
