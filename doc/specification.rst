@@ -463,9 +463,10 @@ the record of the run that shows it.
 Macros, channels and bands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane's three banks stand in one column of 16.72 x 126 um, flush with the
-south edge, with bank ``b`` at height ``42b`` and the pins facing the lane's
-logic. The SRAM pins lie on one long side, so the column west of a channel is
+Each lane's three banks stand 2.16 um apart in one column of 16.72 x 130.32 um,
+flush with the south edge, with bank ``b`` at height ``44.16b`` and the pins
+facing the lane's logic. Abutted banks left each bank's lowest read data pin
+against the M4 obstruction of the bank below (run 06). The SRAM pins lie on one long side, so the column west of a channel is
 mirrored (MY) and the column east of it is not (R0). Lanes 0 and 1 share a
 channel between their two columns, as do lanes 2 and 3. A central channel
 centred on the core's vertical midline, under the clock pin, separates the

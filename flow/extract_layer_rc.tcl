@@ -35,7 +35,7 @@ foreach net [$block getNets] {
     incr total $length
   }
   if {$total < 20 * $dbu} continue
-  lappend samples [list $lengths [$net getTotalCapacitance 0 1] [$net getTotalResistance 0]]
+  lappend samples [list $lengths [expr {[$net getTotalCapacitance] + [$net getTotalCouplingCap]}] [$net getTotalResistance]]
 }
 if {[llength $samples] < 1000} {
   error "only [llength $samples] routed nets over 20 um in $routed_db"

@@ -54,11 +54,15 @@ set lane_x(1) [snap [expr {$middle - $center_channel / 2 - $sram_width}] 0.432]
 set lane_x(0) [snap [expr {$lane_x(1) - $lane_channel - $sram_width}] 0.432]
 set lane_x(2) [snap [expr {$middle + $center_channel / 2}] 0.432]
 set lane_x(3) [snap [expr {$lane_x(2) + $sram_width + $lane_channel}] 0.432]
+# Stacked banks stand 2.16 um apart. Abutted, the lowest read data pin of
+# each bank touched the M4 obstruction of the bank below, which left eight
+# M4 spacing violations that no route could clear.
+set bank_gap 2.16
 set lane_side {0 east 1 west 2 east 3 west}
 foreach lane {0 1 2 3} {
   foreach bank {0 1 2} {
     set inst [find_macro $block u_centroid_store.g_lane\[$lane\].g_bank\[$bank\].u_bank.u_macro]
-    place_facing $inst $lane_x($lane) [expr {$core_ly + $bank * $sram_height}] [dict get $lane_side $lane]
+    place_facing $inst $lane_x($lane) [expr {$core_ly + $bank * ($sram_height + $bank_gap)}] [dict get $lane_side $lane]
   }
 }
 

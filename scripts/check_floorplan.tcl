@@ -214,7 +214,7 @@ if {[catch {
       lassign [dict get $macros $name] inst lx ly ux uy
       lappend columns $lx
       set height [expr {$uy - $ly}]
-      expect {abs($ly - ($core_ly + $bank * $height)) < 0.01} "lane $lane bank $bank stacked from the south edge at y [format %.3f $ly]"
+      expect {abs($ly - ($core_ly + $bank * ($height + 2.16))) < 0.01} "lane $lane bank $bank stacked from the south edge, 2.16 um apart, at y [format %.3f $ly]"
       expect {[macro_pin_side $inst] eq [dict get $lane_side $lane]} \
         "lane $lane bank $bank orientation [$inst getOrient], pins facing [macro_pin_side $inst]"
       set lane_box($lane) [list $lx $ux]
