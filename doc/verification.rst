@@ -111,6 +111,11 @@ in the design. ``rdata_q`` is written again at every edge that sets
 ``done_q``, so the stale value never reaches ``reg_rdata``. This is reasoning,
 not a proof, and signoff's prover did not decide it within its time limit.
 
-Not run yet: gate-level simulation of the synthesized and final netlists,
-the scan flush simulation of every chain on the final netlist, and the
-four-state reset simulation on the final netlist.
+In the first full sign-off (run 06, layout of commit 5d5bf8c with the
+testbench of commit 1e257b9), every run passed on the synthesized and the
+final netlist from three random starts and from all ones (gatesim, 24 of 24
+items), the mutants were caught at 29 of 30 and 20 of 20, and coverage was
+99.9% of lines and 99.2% of branches. The scan flush passed all nine chains
+of the final netlist. The four-state reset simulation ran on the
+synthesized netlist, as ``make reset_sim`` does, and passed; it has not been
+run on the final netlist.

@@ -66,8 +66,9 @@ Sign-off
        setup -2.0 ns, removal -82 ps and hold -9.6 ps, all from
        ``core_rst_n``
      - the shift constraints timed the resets as data; the tester holds them
-       released while the chains shift, so they are now held at 1. Func
-       setup is left to the ECO stage.
+       released while the chains shift, so they are now held at 1, and
+       ``signoff --only sdc,slack`` on this layout then passed shift mode.
+       Func setup is left to the ECO stage.
    * - routing
      - 8 M4 spacing markers
      - each stacked centroid bank's ``read_data[0]`` pin touches the M4
@@ -124,8 +125,13 @@ counts more than the routed segments::
     correlation: 21410 of 106314 nets over 20 um within 10% of extracted wire delay (20.1%, at least 95%)
     correlation: 357 of the 1000 worst endpoints within 15 ps of extracted slack (35.7%, at least 95%)
 
-The net selection now sums the routed segments. The slack figure does not
-depend on it: 35.7% of the 1,000 worst endpoints were within 15 ps.
+With the net selection summing the routed segments, the same layout gave::
+
+    correlation: 3237 of 7469 nets over 20 um within 10% of extracted wire delay (43.3%, at least 95%)
+    correlation: 357 of the 1000 worst endpoints within 15 ps of extracted slack (35.7%, at least 95%)
+
+Both miss the specification's 95%. The per-layer R and C are still the
+platform's, which the extraction of this block is to replace.
 
 Not checked
 -----------

@@ -43,7 +43,7 @@ exist. Figures come from run 06 unless a row names another run.
 | four-state reset simulation | no unknown control output | pass | 06 | met |
 | router violations | none | 8 M4 spacing at stacked SRAMs | 06 | open |
 | static IR drop | 2% per rail | not measured (power rejected) | 06 | open |
-| correlation | 10% wire, 15 ps slack | 35.7% of endpoints within 15 ps | 06 | open |
+| correlation | 95% within 10% wire, 15 ps slack | 43.3% of nets, 35.7% of endpoints | 06 | open |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL, 18 checks passed | 06 | open |
 
 Every miss stands in `signoff/pending` with its figure, and runs/06_release.rst
