@@ -534,7 +534,9 @@ net of the bucket table), because they hold the port registers and the
 narrower control units.
 
 Rows keep 2 um from each macro edge. A channel is at least 14 um wide or
-closed, so that each row segment holds its tap cells.
+closed, so that each row segment holds its tap cells. The 2.16 um gaps
+between stacked banks count as closed, since the keep-outs of both banks
+cover them and they hold no row.
 
 Pins
 ~~~~

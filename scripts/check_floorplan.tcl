@@ -243,21 +243,26 @@ if {[catch {
   expect {[macro_pin_side $inst] eq "west"} "bucket table pins facing west"
 
   # channels are at least 14 um wide or closed
+  # A gap that the row keep-outs of both sides cover holds no row, so it
+  # is closed to the cells and needs no taps.
+  set rowless_x [expr {2 * [dict get $settings MACRO_ROWS_HALO_X]}]
+  set rowless_y [expr {2 * [dict get $settings MACRO_ROWS_HALO_Y]}]
   set narrow 0
   foreach {name_a entry_a} $macros {
     lassign $entry_a inst alx aly aux auy
-    set gaps [list "the west core edge" [expr {$alx - $core_lx}] "the east core edge" [expr {$core_ux - $aux}] \
-      "the south core edge" [expr {$aly - $core_ly}] "the north core edge" [expr {$core_uy - $auy}]]
+    set gaps [list "the west core edge" [expr {$alx - $core_lx}] x "the east core edge" [expr {$core_ux - $aux}] x \
+      "the south core edge" [expr {$aly - $core_ly}] y "the north core edge" [expr {$core_uy - $auy}] y]
     foreach {name_b entry_b} $macros {
       lassign $entry_b inst blx bly bux buy
       if {$aly < $buy && $bly < $auy} {
-        lappend gaps $name_b [expr {$blx - $aux}]
+        lappend gaps $name_b [expr {$blx - $aux}] x
       } elseif {$alx < $bux && $blx < $aux} {
-        lappend gaps $name_b [expr {$bly - $auy}]
+        lappend gaps $name_b [expr {$bly - $auy}] y
       }
     }
-    foreach {name_b gap} $gaps {
-      if {$gap > 0.1 && $gap < 14} {
+    foreach {name_b gap axis} $gaps {
+      set rowless [expr {$axis eq "x" ? $rowless_x : $rowless_y}]
+      if {$gap > 0.1 && $gap < 14 && !($name_b ni {"the west core edge" "the east core edge" "the south core edge" "the north core edge"} && $gap <= $rowless + 0.01)} {
         fail "channel of [format %.2f $gap] um between $name_a and $name_b"
         incr narrow
       }
