@@ -100,7 +100,10 @@ $(STAMPS)/route.done: $(STAMPS)/global_route.done
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb
 	touch $@
 
-# timing ECO on the routed database: its result replaces 5_route.odb
+# timing ECO on the routed database: its result replaces 5_route.odb. The
+# final stage takes it only with ECO=1, because its detailed route rerouted
+# the whole block on its first run (run 07) instead of the changed nets.
+ECO ?= 0
 $(STAMPS)/eco.key: FORCE $(STAMPS)/global_route.key
 	$(call content_key,$@,$(STAMPS)/global_route.key flow/eco.tcl,)
 
@@ -108,7 +111,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/eco.done
+$(STAMPS)/final.done: $(STAMPS)/route.done $(if $(filter 1,$(ECO)),$(STAMPS)/eco.done)
+	$(if $(filter 1,$(ECO)),,cp $(RESULTS)/5_3_routed.odb $(RESULTS)/5_route.odb)
 	$(ORFS_LAYOUT) do-finish do-gds
 	touch $@
 

@@ -90,12 +90,12 @@ The sign-off command is
 It checks out HEAD into `build/signoff_tree`, builds it to GDS (about three
 hours on 8 threads), checks the bump sources against the final power grid,
 runs the project's own checks and then `signoff run signoff/gumiho_ann.toml`
-in both modes. It needs about 22 GB of memory in detailed routing and in the
-ECO stage.
+in both modes. It needs about 18 GB of memory in detailed routing.
 
 Flow targets, one stage each, each redone when the content of its inputs
 changes: `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`,
-`eco` (timing ECO on the routed database) and `final` (fill, extraction and
+`eco` (timing ECO on the routed database, taken into `final` only with
+`ECO=1`, since it does not yet converge) and `final` (fill, extraction and
 GDS). Other targets: `make check-floorplan`, `make trial-synth` (3, 4 and 6
 lanes), `make bump-sources` (IR sources from the bump model), `make
 layer-rc` (per-layer R and C from extraction of the routed block), and the
