@@ -98,3 +98,12 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 
      - 
+   * - `07_gate_split <07_gate_split.rst>`_
+     - c5371f2 (flow), 88b626b (sign-off configuration)
+     - GDS, sign-off of timing, power, IR and routing
+     - +17.7 (sign-off, func SS)
+     - 0.0
+     - +0.6 (sign-off, FF)
+     - 0
+     - 8 (router, M4)
+     - 24,493 with the SRAMs

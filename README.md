@@ -19,11 +19,13 @@ corner.
 ## Status
 
 The RTL is frozen at commit dcdb5a4. The block has been taken from a clean
-checkout to GDS and through the full sign-off once (run 06, layout from
-commit 5d5bf8c), which ended with SIGNOFF FAIL. The block is not signed off.
-Run 07 (commit 64f727b onwards) splits the clock gates, relaxes the shift
-enable and routes the clock on M2 to M7; its figures are given where they
-exist. Figures come from run 06 unless a row names another run.
+checkout to GDS and through the full sign-off once (run 06, `make signoff`
+at commit 5d5bf8c), which ended with SIGNOFF FAIL. Run 07 (flow of commit
+c5371f2) splits the clock gates, relaxes the shift enable and routes the
+clock on M2 to M7. Its routed block meets setup and hold in both modes at
+every corner, and its sign-off of timing, power, IR and routing is in
+runs/07_gate_split.rst. The block is not signed off. Figures come from run
+07 unless a row names run 06.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -32,23 +34,26 @@ exist. Figures come from run 06 unless a row names another run.
 | line and branch coverage | at least 90% | 99.9% and 99.2% | 06, also in CI | met |
 | mutants caught | 85% and 70% | 96.7% and 100% | 06 | met, 1 survivor in doc/verification.rst |
 | cells | about 51,000 (ceiling 102,000) | 92,983 synthesized | 06 | over the plan |
-| die at 53%, outline 3:2 | goal | 257.904 x 172.800 um (44,566 um2), 52.91%, ratio 1.5051 | 06 | met |
-| setup WNS after detailed placement | at least +120 ps | +6.4 ps | 06 | open |
-| setup WNS after CTS | at least +70 ps | -75.1 ps (06), +88.8 ps (07) | 06, 07 | met in 07 |
-| setup WNS after global route | at least +35 ps | -95.6 ps (06), +24.5 ps (07) | 06, 07 | open |
-| setup and hold, routed and extracted | 0 ps | sign-off func SS -30.4 ps, FF hold +9.6 ps; shift fails on the resets | 06 | open |
-| insertion delay and skew | 350 ps and 80 ps | 341 to 487 ps and 146 ps at SS, final (06); 313 to 380 ps and 67 ps at SS after the tree (07, estimate) | 06, 07 | open |
-| SLVT share | at most 32% | 1.52% | 06 | met |
-| scan chains flushed | every chain | 9 of 9 on the final netlist | 06 | met |
-| four-state reset simulation | no unknown control output | pass | 06 | met |
-| router violations | none | 8 M4 spacing at stacked SRAMs | 06 | open |
-| static IR drop | 2% per rail | not measured (power rejected) | 06 | open |
-| correlation | 95% within 10% wire, 15 ps slack | 43.3% of nets, 35.7% of endpoints | 06 | open |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 18 checks passed | 06 | open |
+| die at 53%, outline 3:2 | goal | 257.904 x 172.800 um (44,566 um2), 52.91%, ratio 1.5051 | 06, 07 | met |
+| setup WNS after detailed placement | at least +120 ps | +7.7 ps | 07 | open |
+| setup WNS after CTS | at least +70 ps | +88.8 ps | 07 | met |
+| setup WNS after global route | at least +35 ps | +24.5 ps | 07 | open |
+| setup and hold, routed and extracted | 0 ps | sign-off setup +17.7 ps (func SS), hold +0.6 ps (FF), both modes | 07 | met |
+| insertion delay and skew | 350 ps and 80 ps | 319 to 424 ps and 105 ps at SS, 209 to 305 ps and 96 ps at FF | 07 | open |
+| clock slew | 60 ps | 130 ps at TT on 16 pins | 07 | open |
+| slew and capacitance | Liberty and sign-off limits | 120 pins over 0.32 ns at SS, one output 0.3 fF over | 07 | open |
+| SLVT share | at most 32% | 1.64% | 07 | met |
+| scan chains flushed | every chain | 9 of 9 on the final netlist | 06, 07 | met |
+| four-state reset simulation | no unknown control output | pass (synthesized netlist) | 06 | met |
+| router violations | none | 8 M4 spacing at the abutted SRAMs | 06, 07 | open, gap in the floorplan since 8b85cca |
+| power at the workload | estimate 45 mW | 90.3 mW at TT, 50.9 mW in the SRAMs | 07 | noted |
+| static IR drop | 2% per rail | 2.90% VDD, 2.71% VSS | 07 | open |
+| correlation | 95% within 10% wire, 15 ps slack | 25.9% of nets, 27.3% of endpoints | 07 | open |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (06) | 06 | open |
 
-Every miss stands in `signoff/pending` with its figure, and runs/06_release.rst
-gives the causes. The per-layer R and C are still the platform's values; the
-generator `flow/extract_layer_rc.tcl` has not yet written `flow/layer_rc.tcl`.
+Every miss stands in `signoff/pending` with its figure. The per-layer R and
+C in `flow/layer_rc.tcl` come from the extraction of run 06 and are used
+by every run after commit 8b85cca; runs 06 and 07 used the platform's.
 
 ## Layout of the repository
 
