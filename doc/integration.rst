@@ -184,11 +184,14 @@ Each further cycle of latency costs 2 cycles per query.
 Power
 -----
 
-The supply nets are VDD and VSS. The block draws about 45 mW at the
+The supply nets are VDD and VSS. The plan estimated 45 mW at the
 specification's workload (19.5 mW in 13 SRAMs at 1.5 mW and about 25 mW of
-logic, estimate). Its grid runs up to straps on M8 and M9 and is designed for
-the chip's bumps directly above it, modelled as 16 um pads on a 50 um pitch
-for each rail (about 12 for each rail over the block). The block's static
+logic). The routed block of run 07 drew 90.3 mW at the typical corner over
+the workload's search, 50.9 mW of it in the SRAMs and 11.5 mW in the clock,
+with the SRAMs' Liberty power counted besides the 1.5 mW each. Its grid runs
+up to straps on M8 and M9 and is designed for the chip's bumps directly above
+it, modelled as 16 um pads on a 50 um pitch for each rail (15 for each rail
+over the block). The block's static
 drop of at most 2% for each rail is counted from those pads. The chip must
 place its bumps over each instance at that pitch, and the drop in its own
 bumps and package is budgeted separately.
