@@ -12,6 +12,12 @@ the final stage was then run on the routed database with the Makefile's own
 command, all on 6 threads. The stacked banks still abut in this run, so its layout keeps the
 8 M4 markers of run 06.
 
+.. image:: 07_gate_split.png
+
+The picture shows the standard cells of the routed block, fill left out. As
+in run 06 the south corners and the strip south of the northern band stay
+nearly empty, while the central channel between the lane blocks is full.
+
 .. list-table:: Flow reports, slow corner setup and fast corner hold (ps)
    :header-rows: 1
 
