@@ -154,6 +154,9 @@ bump-sources:
 
 # sign-off of a clean checkout of HEAD, rebuilt to GDS. The command reads
 # the sources here and the layout there, so the working tree must match HEAD.
+# The checkout's build folder stays, and its content keys redo each flow
+# stage whose inputs' content differs from the last build; remove
+# build/signoff_tree to rebuild everything.
 # It runs even when an own check fails, so that every failure is reported.
 # The hand-off views are built ahead of sign-off, which compares them with
 # the committed ones. The drop check reads sign-off's power table, so it
@@ -165,8 +168,8 @@ SIGNOFF_RECORD ?=
 CLEAN_RESULTS = $(CLEAN_TREE)/build/flow/results/asap7/gumiho_ann/lanes4
 signoff:
 	git diff --quiet HEAD -- rtl tb constraints signoff design.json || { echo "signoff: the working tree differs from HEAD"; exit 1; }
-	rm -rf $(CLEAN_TREE)
 	mkdir -p $(CLEAN_TREE)
+	find $(CLEAN_TREE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
 	git archive HEAD | tar -x -C $(CLEAN_TREE)
 	$(MAKE) -C $(CLEAN_TREE) final NUM_CORES=$(NUM_CORES)
 	BUMP_DB=$(CLEAN_RESULTS)/6_final.odb BUMP_OUTPUT=$(BUILD)/bumps_final.toml BUMP_SOURCE="the floorplan stage" \
