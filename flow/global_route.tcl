@@ -1,10 +1,11 @@
-# Clock nets keep off M2, whose fitted resistance is 1.6 to 2.5 times that
-# of M4 to M7, and which carried the slowest clock wires of run 07. M3 is
-# as resistive but stays open, since the leaves need a layer below M4.
-# Held to M5 to M7, the tree's nets detoured on the first global route of the
-# frozen RTL (WNS -266 ps against -162 ps with M2 to M7), so M3 and M4 stay
-# open to the leaves. The trunks keep their spacing rule.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M3-$::env(MAX_ROUTING_LAYER)
+# The global router applies the clock range only to clock nets that drive
+# no register: in the trial below the H-tree's nets moved to M6 and M7, while
+# cfg_clk's nets to its registers stayed on M1 to M3. On M3 and M4, whose fitted resistance is 18 to
+# 31 ohm/um against 12 on M6 and M7, those inner nets made most of the
+# insertion: on the tree of the development run of commit faea728, global
+# route with M3 to M7 gave 282.6 to 365.9 ps and 83.3 ps of skew at SS, and
+# with M6 and M7 262.0 to 327.2 ps and 65.2 ps (runs/clock_trunk_layers.rst).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-$::env(MAX_ROUTING_LAYER)
 
 # Repair after global routing aims 20 ps above this stage's margin of +35 ps,
 # for the drift to the routed and extracted layout (-7 ps in run 07), not at
