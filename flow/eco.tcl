@@ -17,7 +17,7 @@ set ::eco_start [clock seconds]
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock M3-$::env(MAX_ROUTING_LAYER)
+  -clock M6-$::env(MAX_ROUTING_LAYER)
 
 # Clock gates and clock cells stay as built. A buffer cannot go in front of
 # a gate that is not to be touched (RSZ-3006), so the nets into the gates'

@@ -24,3 +24,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setDoNotTouch 0
   }
 }
+
+# scan_mode is a constant in both sign-off modes, and under that case
+# analysis repair left the net that it gates with core_rst_n alone: in run
+# 09 a NAND2xp5 drove 59 reset loads with a slew of 1.84 ns at SS, and every
+# slew pin over the limit at SS and FF lay on that net or behind it.
+# On the tree stage's database of that run, repair_design with scan_mode
+# held left all 192 slew violations, and with it free buffered the net and
+# left none. Sign-off checks the slew of every net, constant or not, so
+# repair from here on sees scan_mode free. No input delay is set on it, so it adds no
+# timed path of its own; the written constraints of the later stages keep
+# it free.
+unset_case_analysis [get_ports scan_mode]
