@@ -26,13 +26,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # scan_mode is a constant in both sign-off modes, and under that case
-# analysis repair left the net that it gates with core_rst_n alone: in run
+# analysis repair leaves the net that it gates with core_rst_n alone: in run
 # 09 a NAND2xp5 drove 59 reset loads with a slew of 1.84 ns at SS, and every
-# slew pin over the limit at SS and FF lay on that net or behind it.
-# On the tree stage's database of that run, repair_design with scan_mode
-# held left all 192 slew violations, and with it free buffered the net and
-# left none. Sign-off checks the slew of every net, constant or not, so
-# repair from here on sees scan_mode free. No input delay is set on it, so it adds no
-# timed path of its own; the written constraints of the later stages keep
-# it free.
+# slew pin over the limit at SS and FF lay on that net or behind it. On the
+# tree stage's database of that run, repair_design with scan_mode held left
+# all 192 slew violations, and with it free buffered five nets and left
+# none. Sign-off checks the slew of every net, constant or not, so slew and
+# capacitance are repaired here with scan_mode free, on placement
+# parasitics, before global route. The case analysis is then set again: a
+# trial that left scan_mode free for the whole stage began its timing
+# repair at -210 ps on the output m_axi_rready, where the development run
+# of commit faea728 began at +13.5 ps; the cause was not traced, and
+# functional mode holds scan_mode at 0.
+set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+detailed_placement
