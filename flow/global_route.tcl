@@ -25,6 +25,39 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Clock leaves. The leaf buffers of the ungated registers take up to 30
+# loads, and in run 09 eight pins behind one of them had 63.7 ps of clock
+# slew at TT, against 60. Those over 65 ps at SS on placement parasitics
+# get the next drive up: on the tree stage's database of that run, eight
+# buffers of 23 to 30 loads at 65.2 to 80.4 ps, which then gave 49 to 56 ps.
+# The tree builder has already run, so its don't-touch is lifted for the
+# swap only.
+set block [ord::get_db_block]
+set leaf_up [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+estimate_parasitics -placement
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match core_clk_leaf_buffer_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set worst 0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst > 65 && [[$inst getMaster] getName] ne [$leaf_up getName]} {
+    puts [format "clock leaves: %s at %.1f ps on %d loads, %s to %s" [$inst getName] $worst \
+      [expr {[llength [$net getITerms]] - 1}] [[$inst getMaster] getName] [$leaf_up getName]]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $leaf_up
+    $inst setDoNotTouch $kept
+    incr upsized
+  }
+}
+puts "clock leaves: $upsized leaf buffers upsized"
+
 # scan_mode is a constant in both sign-off modes, and under that case
 # analysis repair leaves the net that it gates with core_rst_n alone: in run
 # 09 a NAND2xp5 drove 59 reset loads with a slew of 1.84 ns at SS, and every
