@@ -97,7 +97,15 @@ proc endpoint_slacks {} {
 # estimate from a fresh global route, as the flow routes it
 source $::env(PLATFORM_SETUP)/set_rc.tcl
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-source [file join [file dirname [info script]] .. flow global_route.tcl]
+# The flow's layer ranges, read from its global-route hook: the rest of
+# that hook repairs and places, which a check on the final database must not.
+set hook [open [file join [file dirname [info script]] .. flow global_route.tcl]]
+foreach line [split [read $hook] "\n"] {
+  if {[string match "set_routing_layers *" $line]} {
+    eval $line
+  }
+}
+close $hook
 global_route
 estimate_parasitics -global_routing
 set estimated_delays [wire_delays $long_nets]
@@ -122,6 +130,63 @@ if {$compared == 0} {
   error "no net over 20 um could be compared"
 }
 set net_share [expr {100.0 * $close / $compared}]
+
+# The spread by class: the layer that carries most of each net's global
+# route, and the two net sets that the specification names as a risk, the
+# SRAM outputs to the lanes and the leaf bus from the leaf registers. These
+# lines inform; the verdict rests on the shares above and below.
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc percentile {values share} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]
+}
+set classes [dict create]
+foreach entry $long_nets {
+  lassign $entry name driver sinks
+  if {![dict exists $extracted_delays $name] || ![dict exists $estimated_delays $name]} continue
+  set extracted [dict get $extracted_delays $name]
+  if {$extracted <= 0} continue
+  set ratio [expr {[dict get $estimated_delays $name] / $extracted}]
+  set lengths [dict create]
+  foreach guide [[sta::sta_to_db_net [get_nets $name]] getGuides] {
+    set box [$guide getBox]
+    dict incr lengths [[$guide getLayer] getName] [expr {[$box dx] + [$box dy]}]
+  }
+  set layer none
+  set longest -1
+  dict for {name_of_layer length} $lengths {
+    if {$length > $longest} {
+      set layer $name_of_layer
+      set longest $length
+    }
+  }
+  set keys [list "nets mostly on $layer"]
+  set driver_cell [get_property [get_cells -of_objects $driver] ref_name]
+  if {$driver_cell eq "fakeram_256x64"} {
+    lappend keys "SRAM outputs to the lanes"
+  } elseif {[string match {u_leaf_fetch.leaf_data*} [get_full_name [get_cells -of_objects $driver]]]} {
+    lappend keys "leaf bus"
+  }
+  lappend keys "all nets"
+  foreach key $keys {
+    dict lappend classes $key $ratio
+  }
+}
+foreach key [lsort [dict keys $classes]] {
+  set ratios [dict get $classes $key]
+  set within 0
+  foreach ratio $ratios {
+    if {abs($ratio - 1.0) <= 0.1} {
+      incr within
+    }
+  }
+  puts [format "correlation: %s, %d nets, %.1f%% within 10%%, estimate over extraction median %.2f (tenth percentile %.2f, ninetieth %.2f)" \
+    $key [llength $ratios] [expr {100.0 * $within / [llength $ratios]}] [median $ratios] \
+    [percentile $ratios 0.1] [percentile $ratios 0.9]]
+}
 puts [format "correlation: %d of %d nets over 20 um within 10%% of extracted wire delay (%.1f%%, at least 95%%)" $close $compared $net_share]
 
 # slack within 15 ps at the 1,000 worst endpoints
