@@ -382,15 +382,40 @@ set-up, but ``CTS_ARGS`` replaces it.
 Global route
 ~~~~~~~~~~~~
 
-``flow/global_route.tcl`` (``PRE_GLOBAL_ROUTE_TCL``) routes clock nets on M3
-to M7 and signals on M2 to M7. Clock nets keep off M2, which carried the
-slowest clock wires of run 07. Held to M5 to M7, the clock nets of the
-frozen RTL detoured, and the slow corner's WNS at global route was -266 ps
-against -162 ps with M2 to M7, so M3 and M4 stay open to the leaves,
-although M3's fitted resistance (31.3 ohm/um) is as high as M2's
-(29.7 ohm/um). The hook sets ``SETUP_SLACK_MARGIN`` to 55 ps, 20 ps above
+``flow/global_route.tcl`` (``PRE_GLOBAL_ROUTE_TCL``) routes signals on M2
+to M7 and the clock's inner nets on M6 and M7. The global router applies the
+clock range only to clock nets that drive no register, so the H-tree and the
+cluster nets take M6 and M7 while the nets from the gates and leaf buffers to
+the registers keep M2 to M7. On M3 and M4 (fitted at 31.3 and 18.0 ohm/um,
+against 11.9 and 12.5 on M6 and M7) the last H-tree level had carried up to
+51 ps of wire delay. On the tree of the development run of commit faea728,
+global route with the range M3 to M7 gave 282.6 to 365.9 ps of insertion and
+83.3 ps of skew at SS, and with M6 and M7 262.0 to 327.2 ps and 65.2 ps
+(runs/clock_trunk_layers.rst). On the development layout of commit
+ab3a430, global route then took four rounds of up to 30 iterations to clear
+its overflow, and gave up the spacing rule on one clock net after each of
+the first three (GRT-0273); the global route itself took 14 minutes and the stage 25 on 8 threads. Earlier, with every clock net held to M5 to M7 on the
+frozen RTL's tree, the slow corner's WNS at global route was -266 ps against
+-162 ps with M2 to M7; that range also held the nets to the registers.
+
+Before global route, the hook:
+
+- gives the next drive (BUFx6f) to each leaf buffer of the ungated
+  registers whose slew is over 65 ps at SS on placement parasitics, eight of
+  75 on the tree of commit faea728, for the 63.7 ps at TT that run 09 had on
+  eight clock pins against 60 ps;
+- repairs slew and capacitance with ``scan_mode`` free, on placement
+  parasitics, and then holds it at 0 again. Under case analysis the repair
+  leaves constant nets alone, and the gate of ``core_rst_n`` with
+  ``scan_mode`` drove 59 reset loads at 1.84 ns in run 09. Left free for the
+  stage's timing repair, ``scan_mode`` gave -210 ps on ``m_axi_rready`` at
+  the start of repair, a cause not traced;
+- legalizes the new and resized cells.
+
+The hook sets ``SETUP_SLACK_MARGIN`` to 55 ps, 20 ps above
 the stage margin of +35 ps, for the drift to the routed layout (-7 ps in run
-07), and ``TNS_END_PERCENT`` to 10. With the placement margin, the repair of
+07, -54 ps in the development run of commit faea728), and
+``TNS_END_PERCENT`` to 10. With the placement margin, the repair of
 the first pass worked all 11,600 failing endpoints and had not finished after
 17 minutes. The hook also clears the clock gates' do-not-touch, so that
 repair can buffer their enables at the ``ENA`` pins.
@@ -456,7 +481,10 @@ values. A value that is not positive stops the script.
 The signal estimate (``set_wire_rc -signal``) is the mean of the layer values
 weighted by the routed length on each layer. The clock estimate
 (``set_wire_rc -clock``) is weighted by the routed clock length on each of
-M3 to M7, the layers that the clock takes at global route. The file in the
+M3 to M7, the layers that the clock took at global route in run 07; with
+the inner clock nets on M6 and M7 since commit 671bb31 it is pessimistic for
+them (28.8 against about 12 ohm/um), which the tree stage's own figures
+carry. The file in the
 repository was fitted to run 07's routed block, 7,568 nets. Run 07 itself
 was built with the platform's values.
 
