@@ -125,3 +125,21 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 0 (router)
      - 22,206 with the SRAMs at global route
+   * - `09_signoff <09_signoff.rst>`_
+     - 3ab2b33 (make signoff; flow of faea728)
+     - GDS, full sign-off, hand-off views
+     - +3.3 (sign-off, func SS)
+     - 0.0
+     - +7.5 (sign-off, FF)
+     - 0
+     - 2 (router, M1)
+     - 12,886 cells without the SRAMs
+   * - `10_signoff <10_signoff.rst>`_
+     - e6a2352 (make signoff; flow of ab3a430)
+     - GDS, full sign-off, hand-off views
+     - +18.4 (sign-off, func SS)
+     - 0.0
+     - +11.9 (sign-off, FF)
+     - 0
+     - 0
+     - 12,899 cells without the SRAMs
