@@ -108,7 +108,13 @@ Hand-off views. The models give ``s_query_tready``'s clock to output 18.5 to
 check (283.2 ps in the slow model against 296.9 ps from the clock tree check
 at a late derate of 1.05, +0.5 ps) pass.
 
-ECO stage. The ECO stage (``make eco``, 6 threads) was started on the routed
-database of this layout beside the sign-off. It repaired on extraction and
-took 157 nets to reroute, but its detailed route gave 2,349, 1,134 and 2,422
-violations after its first three passes; it is not taken by make signoff.
+ECO stage. The ECO stage (``make eco``, 6 threads) ran on the routed
+database of this layout beside the sign-off. On its own extraction it
+repaired slew and capacitance (flow limits less 10%), setup and hold, and
+took 157 nets to reroute, with two more for moved access points and two
+after DRT-1231. Its detailed route gave 2,349, 1,134, 2,422, 1,207, 1,136,
+1,113 and then 1,106 violations in every later pass, and stopped at its cap
+after 37 minutes, 48 in all (19.4 GB). On its own extraction the edited
+block had +16.1 ps setup, +11.8 ps hold and 117 pins over the flow's
+270 ps slew, against 392 before. With 1,106 router violations the result
+is not usable, and make signoff does not take the stage.
