@@ -219,23 +219,39 @@ a347694, recorded in runs/08_closure.rst.
        layers that the clock routes on (M3 to M7), and clock nets keep off
        M2. A width rule inside the tree builder is not used, because twice
        the width breaks M5.W.3 and M6.W.3 and the tree builder's own rule
-       stopped repair before (ODB-0445).
-     - run 08, ``make clock_tree``
+       stopped repair before (ODB-0445). Since commit 671bb31 the tree's
+       inner nets route on M6 and M7 (runs/clock_trunk_layers.rst): run 10
+       gave 242.4 to 296.9 ps with 54.5 ps of skew at SS and 153.4 to
+       195.9 ps with 42.5 ps at FF, extracted, against 286.6 to 369.9 ps
+       and 83.3 ps in run 09 on the same tree. The tree stage still
+       estimates the clock at 28.8 ohm/um, pessimistic for M6 and M7.
+     - run 10, ``make clock_tree``
+
    * - F2
      - serious
      - Two root buffers in series, the SRAM clock pins hung on a leaf after
        the tree, and stock clustering, so every ungated flop pays the split
        gates' extra level.
-     - Open. The tree builder also puts five delay buffers (about 80 ps)
-       ahead of the register tree to match the clock gates' branches, seen
-       in the hold path of a development run at commit a347694.
-     - ``make clock_tree``
+     - Partly fixed. Since commit ff926ef every register hangs on a leaf
+       cell (a clock-gate copy or a leaf buffer of about 24 flops) and the
+       tree builder builds one H-tree to the leaf cells, so gated and
+       ungated registers are the same number of levels from the root and
+       no delay buffers are needed. The root buffer at the pin stays, ahead
+       of the H-tree's root at the centre (about 97 ps from the pin to the
+       H-tree in run 09). The SRAM clock pins are still hung on the nearest
+       leaf's feed after the tree, and in run 10 an SRAM clock pin is the
+       latest at SS (296.9 ps, 54.5 ps of skew); no separate target is set
+       for them.
+     - run 10, ``make clock_tree``
    * - F3
      - serious
      - The ECO loaded the routed database in a fresh session, and its
        detailed route restarted the whole block.
-     - Open. The ECO stage stays outside ``make signoff`` (ECO=1) until it
-       converges.
+     - Open. The stage reroutes only the changed nets since commit
+       9c8ec20. On run 10's database it repaired on extraction (slew pins
+       over the flow's limit from 392 to 117) but its detailed route ended
+       at 1,106 violations after its pass cap (runs/10_signoff.rst), so it
+       stays outside ``make signoff`` (ECO=1).
      - ``make eco``
    * - F4
      - serious
@@ -266,8 +282,16 @@ a347694, recorded in runs/08_closure.rst.
      - No SDC set a maximum transition, so repair aimed only at the Liberty
        limits, and 120 pins failed the slew limit after routing.
      - The flow's constraints set 270 ps on data and 70 ps on clock paths at
-       the slow corner.
-     - run 08 electrical and clocks
+       the slow corner. Two causes remained. Repair skips nets that are
+       constant under case analysis: a reset net gated by ``scan_mode``
+       drove 59 loads at 1.84 ns in run 09; since commit 5e4acd4 the
+       global-route hook repairs slew with ``scan_mode`` free. Leaf buffers
+       of up to 30 registers gave 63.7 ps of clock slew at TT; since commit
+       ab3a430 those over 65 ps at SS take the next drive. Run 10 still has
+       39 pins over 0.32 ns on the scan-enable tree, repaired on global-route
+       parasitics that read about a fifth low, and one clock leaf at
+       64.5 ps.
+     - run 10 electrical and clocks
    * - F8
      - moderate
      - Global-route repair aimed exactly at +35 ps, and routing took 7 ps.
