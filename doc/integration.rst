@@ -16,9 +16,9 @@ Placement
 ---------
 
 The outline is derived from the synthesized area at 53% utilization with a
-3:2 ratio, within the 44,566 um2 fixed at RTL freeze. Run 08's die is
-249.264 x 168.480 um (41,996 um2), and runs 06 and 07 had 257.904 x 172.800
-um. The outline is to be held fixed from the signed-off run on, and the
+3:2 ratio, within the 44,566 um2 fixed at RTL freeze. Run 10's die is
+247.104 x 166.320 um (41,098 um2); run 08's was 249.264 x 168.480 um, and
+runs 06 and 07 had 257.904 x 172.800 um. The outline is to be held fixed from the signed-off run on, and the
 committed LEF (views/gumiho_ann.lef) gives the current one. The core lies
 2.16 um inside the die on all sides. Both instances are placed unrotated
 (R0), so that each pin edge faces its partner and the clock pin faces the
@@ -126,9 +126,9 @@ Insertion delay and skew
 
 The ``core_clk`` insertion delay is counted from the pin to every register
 and SRAM clock pin. The Liberty models carry it as the clock tree path of
-``core_clk``. Run 08, extracted, gave these figures (ps). They exceed the
-specification's 350 ps and 80 ps, and the chip must balance the extractor
-and the matcher to them until a signed-off layout replaces them.
+``core_clk``. Run 10, extracted, gave these figures (ps), within the
+specification's 350 ps and 80 ps at both corners. The latest pin at the slow
+corner is an SRAM clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -139,15 +139,19 @@ and the matcher to them until a signed-off layout replaces them.
      - Latest
      - Skew
    * - slow
-     - 351.1
-     - 401.1
-     - 481.2
-     - 130.1
+     - 242.4
+     - 269.3
+     - 296.9
+     - 54.5
    * - fast
-     - 240.0
-     - 269.9
-     - 325.6
-     - 85.6
+     - 153.4
+     - 172.4
+     - 195.9
+     - 42.5
+
+The slow model carries 283.2 ps at ``core_clk`` and the fast model
+187.1 ps, which with the late derate of 1.05 agree with the clock tree
+check within 0.5 ps.
 
 The typical corner is given by the typical model only.
 
@@ -379,10 +383,10 @@ The plan estimated 45 mW at the workload, 19.5 mW of it in the 13 SRAMs at
 search, 50.9 mW of it in the SRAMs, with 1.5 mW added to each SRAM's own
 Liberty power. The sign-off limits now take the SRAM view's power alone.
 
-Run 08 draws 67.16 mW at the typical corner over the workload's search, in
-sign-off's power table with nothing added to the SRAMs, which is 96 mA in
-each rail at 0.7 V. The block's own worst static drop is 7.79 mV (1.11%)
-on VDD and 9.16 mV (1.31%) on VSS, from ``make ir_drop`` with the bump
+Run 10 draws 58.56 mW at the typical corner over the workload's search, in
+sign-off's power table with nothing added to the SRAMs, which is 84 mA in
+each rail at 0.7 V. The block's own worst static drop is 6.95 mV (0.99%)
+on VDD and 7.95 mV (1.14%) on VSS, from ``make ir_drop`` with the bump
 sources above. The chip's drop comes on top of it.
 
 Scan
