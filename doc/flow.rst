@@ -660,31 +660,32 @@ Stage margins
 the flow's own reports: the placement repair step's metrics, the last worst
 slacks that the tree hook prints, the global route's metrics and the final
 report's. All are under the flow's constraints, with the shift enable and
-the test ports timed. Run 08 gave these figures (ps).
+the test ports timed. Run 08 and run 10 gave these figures (ps); run 10
+meets every margin.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Margin
-     - Setup
-     - Hold
+     - Run 08 setup / hold
+     - Run 10 setup / hold
    * - detailed placement
      - +120
-     - +115.9
-     - not judged (ideal clocks)
+     - +115.9 / not judged
+     - +128.5 / not judged (ideal clocks)
    * - clock tree
      - +70
-     - +92.4
-     - -7.0
+     - +92.4 / -7.0
+     - +120.3 / +15.7
    * - global route
      - +35
-     - +56.6
-     - +19.4
+     - +56.6 / +19.4
+     - +58.8 / +14.3
    * - routed and extracted
      - 0
-     - +31.9
-     - +6.2
+     - +31.9 / +6.2
+     - +15.7 / +11.1
 
 Correlation
 -----------
@@ -692,8 +693,63 @@ Correlation
 ``make correlation`` routes the final database globally again with the
 flow's layer R and C and global-route settings, and compares the estimated
 wire delay of each net over 20 um, and the slack of the 1,000 worst
-endpoints, with the final extraction. On run 08, the first layout built
-with the block's own R and C, 1,140 of 6,499 nets (17.5%) were within 10%
-and 389 of the endpoints (38.9%) within 15 ps, against 95% each. The
-figures by layer and for the macro-to-lane and leaf-bus nets have not yet
-been taken.
+endpoints, with the final extraction. It also prints the spread by the
+layer that carries most of each net's global route and for the SRAM outputs
+to the lanes and the leaf bus. On run 08, the first layout built with the
+block's own R and C, 17.5% of 6,499 nets were within 10% and 38.9% of the
+endpoints within 15 ps, against 95% each. Run 10 gave these figures
+(estimate over extraction; runs/10_signoff.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Median (tenth, ninetieth percentile)
+     - Within 10%
+   * - all over 20 um
+     - 7,425
+     - 0.78 (0.61, 1.02)
+     - 16.7%
+   * - mostly on M2
+     - 2,276
+     - 0.71 (0.58, 0.89)
+     - 7.6%
+   * - mostly on M3
+     - 1,798
+     - 0.79 (0.65, 0.95)
+     - 15.3%
+   * - mostly on M4
+     - 1,214
+     - 0.79 (0.62, 0.99)
+     - 21.5%
+   * - mostly on M5
+     - 711
+     - 0.84 (0.58, 1.12)
+     - 26.4%
+   * - mostly on M6
+     - 1,405
+     - 0.87 (0.66, 1.21)
+     - 23.9%
+   * - mostly on M7
+     - 21
+     - 1.06 (0.86, 1.26)
+     - 38.1%
+   * - SRAM outputs to the lanes
+     - 645
+     - 0.74 (0.51, 1.00)
+     - 12.9%
+   * - leaf bus
+     - 272
+     - 0.77 (0.66, 0.97)
+     - 15.1%
+
+The endpoints: 47.7% within 15 ps. The estimate is low on every layer but
+M7, and lowest on M2 and at the SRAM outputs, whose pins lie on M4 at the
+macro edge. On 48 sampled nets of run 09 the estimated wire capacitance was
+a median 1.06 times the extracted one, so the shortfall is in resistance
+along the routed path: the vias and pin-access jogs of the detailed route
+are the suspect, since short nets read lower (0.76 at 20 to 40 um, 0.83 at
+80 to 160 um in run 09). The layer values would have to absorb them to
+correlate, which changes ``set_rc.tcl`` and reruns the flow from synthesis;
+that has not been done.
