@@ -118,3 +118,14 @@ after 37 minutes, 48 in all (19.4 GB). On its own extraction the edited
 block had +16.1 ps setup, +11.8 ps hold and 117 pins over the flow's
 270 ps slew, against 392 before. With 1,106 router violations the result
 is not usable, and make signoff does not take the stage.
+
+Run 11
+------
+Run 11 is ``make signoff SIGNOFF_RECORD=--record NUM_CORES=8`` at commit
+4bd34de, on the same layout (every flow stage kept by the content keys),
+with the pending list brought to run 10 at commit eaabe51. It ended with
+SIGNOFF OPEN: 24 checks passed, routing among them, and rtl, power, ir,
+clocks and electrical open, each on its pending row with the figures above.
+Its recorded figures in runs/signoff.csv equal run 10's. The own checks and
+the views gave the same results as in run 10: correlation and the view
+check fail, the rest pass.

@@ -143,3 +143,12 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 0
      - 12,899 cells without the SRAMs
+   * - `10_signoff <10_signoff.rst>`_ (run 11)
+     - 4bd34de (make signoff, run 10's layout)
+     - full sign-off, SIGNOFF OPEN
+     - +18.4 (sign-off, func SS)
+     - 0.0
+     - +11.9 (sign-off, FF)
+     - 0
+     - 0
+     - 12,899 cells without the SRAMs

@@ -21,9 +21,12 @@ The RTL is frozen at commit dcdb5a4. The block is not signed off. The
 figures below come from run 10, `make signoff SIGNOFF_RECORD=--record` at
 commit e6a2352 (runs/10_signoff.rst), which ended with SIGNOFF FAIL and 23
 checks passed: its only failed item was a pending row for routing, which
-passed and so was stale. Run 10 took its flow stages from development runs
-of commits faea728 and ab3a430 through the content keys of the clean
-checkout's build, whose flow inputs are the same as at e6a2352.
+passed and so was stale. Run 11, `make signoff SIGNOFF_RECORD=--record` at
+commit 4bd34de on the same layout with the pending list brought to run 10,
+ended with SIGNOFF OPEN, 24 checks passed, and the same figures. Both took
+their flow stages from development runs of commits faea728 and ab3a430
+through the content keys of the clean checkout's build, whose flow inputs
+are the same as at e6a2352 and 4bd34de.
 
 | Target (specification) | Limit | Run 10 | State |
 |---|---|---|---|
@@ -51,7 +54,7 @@ checkout's build, whose flow inputs are the same as at e6a2352.
 | static IR drop | 2% per rail | 0.99% VDD, 1.14% VSS (`make ir_drop`) | met by the own check |
 | correlation | 95% within 10% wire, 15 ps slack | 16.7% of nets, 47.7% of endpoints | open |
 | hand-off views | checks pass | LEF and insertion pass; s_query_tready 18.5 to 19.6 ps and m_axi_arvalid up to 7.6 ps early in the models | open |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (a stale pending row) | open |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (a stale pending row); run 11 SIGNOFF OPEN, 24 passed | open |
 
 Every miss stands in `signoff/pending` with its figure. Sign-off's power and
 ir checks stop on the locked SRAM power of 0.0 mW, which the command does
