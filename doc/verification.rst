@@ -126,6 +126,19 @@ Equivalence of the final netlist to the synthesized one was proved for
 every output, register, clock, reset and macro input. The comparison of
 the final netlist with the RTL found 298 of 9,832 registers whose next
 states differ, all in ``u_kbest_list`` and ``u_branch_heap`` and all fed by
-registers that the check could not match to the RTL. Why they are unmatched
-(synthesis merging or renaming them is the likely cause) has not been
-established, and the item stays open.
+registers that the check could not match to the RTL.
+
+Runs 09 to 11 (``make signoff`` at commits 3ab2b33, e6a2352 and 4bd34de,
+two layouts) gave the same bench, gatesim, coverage and mutant figures, and
+the same 298 registers. The check's list of unproved points shows why: the
+synthesized netlist names the branch heap's register array (32 entries of
+40 bits) as ``entry[0][0..639]`` and ``entry[1][0..639]``, and the k-best
+list's (16 of 56) as ``entry[0][0..447]`` and ``entry[1][0..447]``, where
+the RTL has ``entry[0..31][0..39]`` and ``entry[0..15][0..55]``. The check
+pairs the netlist's ``entry[0]`` and ``entry[1]`` bits with the RTL's first
+two entries by name, which they are not: 96 registers then differ
+(``entry[1]``) and 202 are unmatched (``entry[0]`` and the registers they
+feed, ``behind``, ``ahead``, ``out_data_q`` and four bits of
+``distance_tag``). The equivalence of the final netlist to the synthesized
+one and gatesim on both netlists pass. A synthesis that keeps the RTL's
+register names is the fix; it has not been made, and the item stays open.
