@@ -750,6 +750,11 @@ macro edge. On 48 sampled nets of run 09 the estimated wire capacitance was
 a median 1.06 times the extracted one, so the shortfall is in resistance
 along the routed path: the vias and pin-access jogs of the detailed route
 are the suspect, since short nets read lower (0.76 at 20 to 40 um, 0.83 at
-80 to 160 um in run 09). The layer values would have to absorb them to
-correlate, which changes ``set_rc.tcl`` and reruns the flow from synthesis;
-that has not been done.
+80 to 160 um in run 09). The correlation fault (the check's own
+estimate written as a SPEF with every resistance scaled by 1.3, read back
+as the extraction) gives a median of 0.78 with a tenth-to-ninetieth spread
+of 0.77 to 0.79 on run 10's database, the same median as the real
+extraction, so the extraction behaves like the estimate with about 1.3
+times its resistance, spread widely about it. The layer values would have
+to absorb that to correlate, which changes ``set_rc.tcl`` and reruns the
+flow from synthesis; that has not been done.
