@@ -114,7 +114,9 @@ The sign-off command is
     make signoff
 
 It checks out HEAD into `build/signoff_tree`, builds it to GDS (two and a
-half hours on 8 threads in run 08), checks the bump sources against the
+half hours on 8 threads in run 08), keeping that folder's earlier build and
+redoing only the stages whose inputs' content changed (remove
+`build/signoff_tree` to build everything again), checks the bump sources against the
 final power grid, runs the project's own checks, builds the hand-off views,
 runs `signoff run signoff/gumiho_ann.toml` in both modes and then the
 project's drop check on sign-off's power table. It needs about 18 GB of
@@ -124,8 +126,8 @@ writes the run's figures to `runs/signoff.csv`.
 Flow targets, one stage each, each redone when the content of its inputs
 changes: `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`,
 `eco` (timing ECO on the routed database, which reroutes only the changed
-nets; `final` takes it only with `ECO=1` until it has run inside a full
-build) and `final` (fill, extraction and GDS). Other targets: `make
+nets; `final` takes it only with `ECO=1`, since its detailed route has not
+yet ended clean on this block) and `final` (fill, extraction and GDS). Other targets: `make
 check-floorplan`, `make trial-synth` (3, 4 and 6 lanes), `make bump-sources`
 (IR sources from the bump model), `make layer-rc` (per-layer R and C from
 extraction of the routed block), and the project's own checks `make
