@@ -108,8 +108,8 @@ $(STAMPS)/route.done: $(STAMPS)/global_route.done
 	touch $@
 
 # timing ECO on the routed database: its result replaces 5_route.odb. The
-# final stage takes it only with ECO=1, because its detailed route rerouted
-# the whole block on its first run (run 07) instead of the changed nets.
+# final stage takes it only with ECO=1: it reroutes only the changed nets,
+# but on run 10's database its detailed route ended at 1,106 violations.
 ECO ?= 0
 $(STAMPS)/eco.key: FORCE $(STAMPS)/global_route.key
 	$(call content_key,$@,$(STAMPS)/global_route.key flow/eco.tcl,)
