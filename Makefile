@@ -55,7 +55,7 @@ $(STAMPS)/floorplan.key: FORCE $(STAMPS)/synth.key
 	$(call content_key,$@,$(STAMPS)/synth.key flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,)
 
 $(STAMPS)/global_place.key: FORCE $(STAMPS)/floorplan.key
-	$(call content_key,$@,$(STAMPS)/floorplan.key flow/place_checks.tcl flow/scan_stitch.tcl,)
+	$(call content_key,$@,$(STAMPS)/floorplan.key flow/place_checks.tcl flow/scan_stitch.tcl flow/port_buffers.tcl,)
 
 $(STAMPS)/synth.done: DONT_USE = $(SYNTH_DONT_USE)
 $(STAMPS)/synth.done: $(STAMPS)/synth.key

@@ -16,6 +16,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set ::env(SETUP_SLACK_MARGIN) 55
 set ::env(TNS_END_PERCENT) 10
 
+# Slew repair after global route aims 20% under the flow's limits. In run 10
+# the test-enable pins of 37 lane clock-gate copies met the flow's 270 ps on
+# global-route parasitics and read up to 388 ps at SS after extraction,
+# against 320 ps: the estimate then read about a fifth low (doc/flow.rst,
+# Correlation).
+set ::env(SLEW_MARGIN) 20
+
 # The clock gates' enable nets reach more copies than the tree stage saw, and
 # repair must be able to buffer them at the gates' ENA pins. No other clock
 # gate master is allowed, so repair cannot resize the gates themselves.
@@ -32,11 +39,41 @@ foreach inst [[ord::get_db_block] getInsts] {
 # buffers of 23 to 30 loads at 65.2 to 80.4 ps, which then gave 49 to 56 ps.
 # The tree builder has already run, so its don't-touch is lifted for the
 # swap only.
+#
+# Clock gate copies drive their registers directly. In run 10 one copy of
+# 12 loads (g_lane[0].u_lane.u_lane_gate.u_icg_copy40, 84 um of wire on M2
+# to M4) gave 64.5 ps at TT after extraction from 54.2 ps at SS on
+# placement parasitics: copies over 50 ps at SS here take the clock gate
+# with the next drive up, ICGx8DC, whose output transition at the same load
+# is about 40% shorter. There were 51 such copies of 333 on run 10's tree.
 set block [ord::get_db_block]
 set leaf_up [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set gate_up [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 estimate_parasitics -placement
 set upsized 0
+set gates_upsized 0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx5_ASAP7_75t_L"} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set worst 0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > 50} {
+      puts [format "clock gates: %s at %.1f ps on %d loads, %s to %s" [$inst getName] $worst \
+        [expr {[llength [$net getITerms]] - 1}] [[$inst getMaster] getName] [$gate_up getName]]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $gate_up
+      $inst setDoNotTouch $kept
+      incr gates_upsized
+    }
+    continue
+  }
   if {![string match core_clk_leaf_buffer_* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   set worst 0
@@ -57,6 +94,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock leaves: $upsized leaf buffers upsized"
+puts "clock gates: $gates_upsized clock gate copies upsized"
 
 # scan_mode is a constant in both sign-off modes, and under that case
 # analysis repair leaves the net that it gates with core_rst_n alone: in run

@@ -23,11 +23,19 @@ foreach pass {1 2} {
   set core_area [expr {($cell_area + $taps * $tap_area) / $utilization}]
 }
 
-# whole rows, and x on the site and M5 track grid
-set height [expr {sqrt($core_area / 1.5)}]
-set width [expr {1.5 * $height}]
-set height [expr {round($height / 2.16) * 2.16}]
-set width [expr {round($width / 0.432) * 0.432}]
+# The outline is pinned at run 10's, whose views the chip places: a core of
+# 242.784 x 162.000 um, whole rows and x on the site and M5 track grid. The
+# area above gives the utilization at which the pinned core stands; a
+# synthesis that would fill it more than one point over the target stops
+# here.
+set width 242.784
+set height 162.000
+set pinned_utilization [expr {100.0 * $utilization * $core_area / ($width * $height)}]
+puts [format "outline: %.2f%% of the pinned core at the target's count" $pinned_utilization]
+if {$pinned_utilization > $::env(CORE_UTILIZATION_TARGET) + 1} {
+  error [format "outline: the pinned core would stand at %.2f%%, over %s%% and one point" \
+    $pinned_utilization $::env(CORE_UTILIZATION_TARGET)]
+}
 set margin $::env(CORE_MARGIN)
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]

@@ -166,3 +166,6 @@ foreach {chain domain members} $chains {
 }
 
 global_connect
+
+# output port buffers next to their pins
+source [file join [file dirname [info script]] port_buffers.tcl]

@@ -22,7 +22,10 @@ module gumiho_branch_heap #(
   logic                   pending_first;
   logic [ENTRY_WIDTH-1:0] pending;
   logic [ENTRY_WIDTH-1:0] pushed;
-  logic [ENTRY_WIDTH-1:0] entry [DEPTH];
+  // packed: as an unpacked array, synthesis made the entries a memory of
+  // two wide words and named its registers after those words, not the
+  // entries, so that the RTL comparison paired the wrong registers
+  logic [DEPTH-1:0][ENTRY_WIDTH-1:0] entry;
   logic [DEPTH-1:0]       occupied;
   logic [DEPTH-1:0]       behind;
   logic [DEPTH-1:0]       behind_next;

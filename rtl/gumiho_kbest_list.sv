@@ -18,7 +18,10 @@ module gumiho_kbest_list (
   logic [31:0]            pending_distance;
   logic [23:0]            pending_id;
   logic [ENTRY_WIDTH-1:0] pending_entry;
-  logic [ENTRY_WIDTH-1:0] entry [SIZE];
+  // packed: as an unpacked array, synthesis made the entries a memory of
+  // two wide words and named its registers after those words, not the
+  // entries, so that the RTL comparison paired the wrong registers
+  logic [SIZE-1:0][ENTRY_WIDTH-1:0] entry;
   logic [SIZE-1:0]        ahead;
   logic [SIZE-1:0]        ahead_next;
   logic [SIZE-1:0]        below_entry;
