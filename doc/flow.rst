@@ -201,14 +201,19 @@ cells come in LVT, the first flavour named.
 Floorplan
 ~~~~~~~~~
 
-``flow/outline.tcl`` (``PRE_FLOORPLAN_TCL``) sizes the core from the
-synthesized area, with each plain flop counted at the area of its scan twin
-and a tap every 25 um of row plus the end caps, at
-``CORE_UTILIZATION_TARGET`` (53%, a variable of this flow) and 3:2. It rounds
-the height to whole multiples of 2.16 um (eight rows) and the width to
-0.432 um (eight sites, nine M5 tracks), sets ``CORE_AREA`` and ``DIE_AREA``
-and clears ``CORE_UTILIZATION``. For the frozen RTL it reads 22,383 um2 and
-gives a core of 253.584 x 168.480 um and a die of 257.904 x 172.800 um.
+``flow/outline.tcl`` (``PRE_FLOORPLAN_TCL``) sets ``CORE_AREA`` and
+``DIE_AREA`` to the pinned outline, a core of 242.784 x 162.000 um and a die
+of 247.104 x 166.320 um (41,098 um2), run 10's, whose views the chip places.
+The height is a whole multiple of 2.16 um (eight rows) and the width of
+0.432 um (eight sites, nine M5 tracks). The script still sizes a core from
+the synthesized area, with each plain flop counted at the area of its scan
+twin and a tap every 25 um of row plus the end caps, at
+``CORE_UTILIZATION_TARGET`` (53%, a variable of this flow) and 3:2, and
+prints the utilization at which the pinned core stands for that area. It
+stops the flow when that is more than one point over the target. Until
+commit 17d6a4e the outline followed the synthesized area, and so moved with
+each synthesis: 257.904 x 172.800 um for the frozen RTL, 249.264 x 168.480 um
+in run 08. It clears ``CORE_UTILIZATION``.
 
 ORFS sources ``flow/floorplan.tcl`` as ``FOOTPRINT_TCL`` once the rows are
 made. It places the 13 SRAMs as ``FIRM``: three banks a lane in one column,
@@ -286,6 +291,16 @@ flops form the ninth chain. A flop that takes data from the other clock
 within four gates is moved off the end of its chain, so that no chain ends
 on a synchronizer's first stage. Each chain runs through the flops' ``QN``
 outputs and has a ``BUFx4`` at its ``scan_in`` and ``scan_out`` pins.
+
+At its end it sources ``flow/port_buffers.tcl``, which moves each output
+port's buffer that stands more than 10 um from its pin next to the pin,
+inside the core, for detailed placement to legalize. A block's timing model
+gives an output the clock to output of its driver at the port's load, and
+not the wire from that driver to the edge pin. In run 10 the buffer of
+``s_query_tready`` stood 152 um from its pin and that of ``m_axi_arvalid``
+49 um, and the models gave those outputs up to 19.6 and 7.6 ps earlier than
+the layout. On run 10's global placement the script moves 51 buffers, the
+farthest 150 um.
 
 Resizing (``3_4``) and detailed placement (``3_5``) follow as in ORFS. The
 repair step after detailed placement (``3_6``), which ORFS's place target
@@ -404,6 +419,11 @@ Before global route, the hook:
   registers whose slew is over 65 ps at SS on placement parasitics, eight of
   75 on the tree of commit faea728, for the 63.7 ps at TT that run 09 had on
   eight clock pins against 60 ps;
+- gives ``ICGx8DC`` to each clock gate copy (``ICGx5``) whose slew is over
+  50 ps at SS on placement parasitics, 51 of 333 on run 10's tree. In run 10
+  a copy of 12 loads with 84 um of wire on M2 to M4 read 54.2 ps there and
+  64.5 ps at TT after extraction, against 60 ps; at the same load the
+  ``ICGx8DC`` output transition is about 40% shorter;
 - repairs slew and capacitance with ``scan_mode`` free, on placement
   parasitics, and then holds it at 0 again. Under case analysis the repair
   leaves constant nets alone, and the gate of ``core_rst_n`` with
@@ -415,7 +435,10 @@ Before global route, the hook:
 The hook sets ``SETUP_SLACK_MARGIN`` to 55 ps, 20 ps above
 the stage margin of +35 ps, for the drift to the routed layout (-7 ps in run
 07, -54 ps in the development run of commit faea728), and
-``TNS_END_PERCENT`` to 10. With the placement margin, the repair of
+``TNS_END_PERCENT`` to 10, and ``SLEW_MARGIN`` to 20%, so that slew repair
+on global-route parasitics aims at 216 ps on data: in run 10 the test-enable
+pins of 37 lane clock gate copies met the flow's 270 ps there and read up to
+388 ps at SS after extraction, against 320 ps. With the placement margin, the repair of
 the first pass worked all 11,600 failing endpoints and had not finished after
 17 minutes. The hook also clears the clock gates' do-not-touch, so that
 repair can buffer their enables at the ``ENA`` pins.
@@ -478,88 +501,112 @@ term, and the estimate then counts each via once. M1, whose wires are too
 short to fit, and V7 and V8, which signal nets do not use, keep the platform's
 values. A value that is not positive stops the script.
 
-The signal estimate (``set_wire_rc -signal``) is the mean of the layer values
-weighted by the routed length on each layer. The clock estimate
-(``set_wire_rc -clock``) is weighted by the routed clock length on each of
-M3 to M7, the layers that the clock took at global route in run 07; with
-the inner clock nets on M6 and M7 since commit 671bb31 it is pessimistic for
-them (28.8 against about 12 ohm/um), which the tree stage's own figures
-carry. The file in the
-repository was fitted to run 07's routed block, 7,568 nets. Run 07 itself
-was built with the platform's values.
+The fit gives each layer's resistance along the detailed route, but the
+flow estimates a net on its global route, which is shorter and has fewer
+cuts than the route's detours and pin access. With the fit unscaled, the
+global-route estimate of run 10's wire delays was a median 0.78 of
+extraction, low on every layer (Correlation, below), and the correlation
+check's own estimate with every resistance times 1.3 gave the same median.
+Since commit 17d6a4e the script therefore writes signal wire and cut
+resistance at 1.3 times the fit. The signal estimate (``set_wire_rc
+-signal``) is the mean of those layer values weighted by the routed length
+on each layer. The clock estimate (``set_wire_rc -clock``) keeps the fit,
+weighted by the routed clock length on each of M3 to M7; the tree's inner
+nets route on M6 and M7, where run 10's estimate was near (0.87 and 1.06).
+The file in the repository was fitted to run 10's routed block
+(``5_3_routed.odb``), 7,900 nets. Runs 08 to 11 were built with the
+previous file, fitted to run 07 (7,568 nets), which had the same layer fits
+to within 1% on M2 to M6, without the scale, and a clock estimate of 28.8
+ohm/um weighted by run 07's clock, which ran on M3 and M4.
 
-.. list-table:: Wire resistance (ohm/um) and capacitance (fF/um)
+.. list-table:: Wire resistance (ohm/um) and capacitance (fF/um), run 10's fit
    :header-rows: 1
 
    * - Layer
-     - R, this block
+     - R, fit
+     - R, written (1.3 times)
      - R, platform
      - C, this block
      - C, platform
    * - M2
      - 29.7
+     - 38.6
      - 46.2
-     - 0.173
+     - 0.178
      - 0.185
    * - M3
      - 31.3
+     - 40.7
      - 36.3
-     - 0.162
+     - 0.160
      - 0.154
    * - M4
      - 18.0
+     - 23.4
      - 20.3
-     - 0.177
+     - 0.181
      - 0.189
    * - M5
      - 19.0
+     - 24.7
      - 19.3
      - 0.165
      - 0.172
    * - M6
      - 11.9
+     - 15.4
      - 11.9
-     - 0.178
+     - 0.164
      - 0.176
    * - M7
      - 12.5
+     - 16.3
      - 12.5
-     - 0.180
+     - 0.117
      - 0.147
    * - signal estimate
-     - 22.8
+     - 22.7
+     - 29.5
      - 32.3
-     - 0.171
+     - 0.168
      - 0.173
    * - clock estimate
-     - 28.8
+     - 23.3
+     - 23.3 (not scaled)
      - 51.4
-     - 0.165
+     - 0.155
      - 0.145
 
-.. list-table:: Via resistance (ohm a cut)
+.. list-table:: Via resistance (ohm a cut), run 10's fit
    :header-rows: 1
 
    * - Cut layer
-     - This block
+     - Fit
+     - Written (1.3 times)
      - Platform
    * - V1
-     - 17.6
+     - 18.0
+     - 23.4
      - 17.2
    * - V2
-     - 17.7
+     - 18.3
+     - 23.7
      - 17.2
    * - V3
-     - 17.7
+     - 18.3
+     - 23.7
      - 17.2
    * - V4
-     - 12.3
+     - 12.7
+     - 16.5
      - 11.8
    * - V5
-     - 12.2
+     - 12.6
+     - 16.4
      - 11.8
    * - V6
-     - 8.7
+     - 9.0
+     - 11.7
      - 8.2
 
 Before the via term, the fit gave M2 86.9 ohm/um, since it counted the vias

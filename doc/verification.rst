@@ -132,13 +132,22 @@ Runs 09 to 11 (``make signoff`` at commits 3ab2b33, e6a2352 and 4bd34de,
 two layouts) gave the same bench, gatesim, coverage and mutant figures, and
 the same 298 registers. The check's list of unproved points shows why: the
 synthesized netlist names the branch heap's register array (32 entries of
-40 bits) as ``entry[0][0..639]`` and ``entry[1][0..639]``, and the k-best
+41 bits) as ``entry[0][0..655]`` and ``entry[1][0..655]``, and the k-best
 list's (16 of 56) as ``entry[0][0..447]`` and ``entry[1][0..447]``, where
-the RTL has ``entry[0..31][0..39]`` and ``entry[0..15][0..55]``. The check
-pairs the netlist's ``entry[0]`` and ``entry[1]`` bits with the RTL's first
-two entries by name, which they are not: 96 registers then differ
+the RTL has ``entry[0..31][0..40]`` and ``entry[0..15][0..55]``: synthesis
+made each unpacked array a memory of two wide words. The check pairs the
+netlist's ``entry[0]`` and ``entry[1]`` bits with the RTL's first two
+entries by name, which they are not: 96 registers then differ
 (``entry[1]``) and 202 are unmatched (``entry[0]`` and the registers they
 feed, ``behind``, ``ahead``, ``out_data_q`` and four bits of
 ``distance_tag``). The equivalence of the final netlist to the synthesized
-one and gatesim on both netlists pass. A synthesis that keeps the RTL's
-register names is the fix; it has not been made, and the item stays open.
+one and gatesim on both netlists pass.
+
+Since commit 17d6a4e both arrays are packed, which synthesis keeps as
+registers under the RTL's names (the heap's ``entry[0..1311]``; the k-best
+list's take the name of its ``entries`` output). The ``rtl`` check alone,
+run on a scratch synthesis of that RTL before the commit (``signoff run
+--only rtl``, the flow's own synthesis settings), passed 7 of its 8 items and
+failed only the then stale pending row; 32 of 34,609 compare points rest on
+20,000 random cycles rather than a proof (the heap's entry bits among
+them).
