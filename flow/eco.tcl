@@ -136,9 +136,8 @@ foreach inst $locked {
 check_placement -verbose
 report_step detailed_placement
 
-# The detailed router keeps every wire that it reads and routes only the
-# nets without one, so the wires of each net whose pins were added, removed,
-# resized or moved are taken off.
+# The wires of each net whose pins were added, removed, resized or moved
+# are counted, and global route gives those nets new guides.
 set changed 0
 set after [net_shapes $block]
 foreach net [$block getNets] {
@@ -150,73 +149,44 @@ foreach net [$block getNets] {
   }
   incr changed
 }
-puts "eco: $changed nets to reroute"
+puts "eco: $changed nets changed"
 global_route -end_incremental
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-puts "eco: $unrouted nets without wires before detailed routing"
 report_step global_route
 
-# Pin access is found once for the whole block, so that a second route
-# does not repeat it. A net whose pins now have other access points than
-# those its wire was routed to is rerouted as well.
-proc access_points {block} {
-  set points [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set net_points {}
-    foreach iterm [$net getITerms] {
-      foreach point [$iterm getPrefAccessPoints] {
-        lappend net_points [list [[$iterm getInst] getName] {*}[$point getPoint] [[$point getLayer] getName]]
-      }
-    }
-    dict set points [$net getName] $net_points
+# Every signal wire is then taken off and the block is routed again from the
+# guides. Routing only the changed nets (commit 9c8ec20) kept the old wires,
+# and on run 10's database the router stopped at 1,106 violations, most of
+# them shorts on M2 and M3: from its sixth pass on each pass took no time and
+# changed nothing. The cause was not traced. A full route from the guides
+# is the route stage's own, which ended run 10 with no violation.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  return $points
 }
+puts "eco: wires of $destroyed nets taken off"
 
-set routed_points [access_points $block]
-pin_access
-set moved 0
-dict for {name net_points} [access_points $block] {
-  if {$net_points ne [dict get $routed_points $name]} {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-    incr moved
-  }
-}
-puts "eco: $moved more nets to reroute for moved access points"
-report_step pin_access
-
-# The routed block keeps 8 spacing violations on M4 that its own route
-# left after 64 passes, so the ECO route stops after 10.
-# In its incremental passes the router takes up every pin that an old wire
-# touches, and it stops (DRT-1231) where the wire touches a pin in a worker
-# box that holds none of the pin's access points. It names one such pin
-# each time, so that pin's net is rerouted and the route started again.
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -no_pin_access -droute_end_iter 10 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-      -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {[incr attempts] > 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-    error $message
-  }
-  set net [[$block findITerm $pin_name] getNet]
-  if {[$net getWire] eq "NULL"} {
-    error $message
-  }
-  puts "eco: rerouting [$net getName] for $pin_name"
-  odb::dbWire_destroy [$net getWire]
-}
+# the route stage's arguments (ORFS's detail_route.tcl)
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args -verbose 1
 report_step detailed_route
+set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "eco: $markers router violations"
+if {$markers > 0} {
+  error "eco: the detailed route ended with $markers violations"
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement
