@@ -3,8 +3,8 @@ ECO with a full detailed route from the guides
 
 The ECO stage (``flow/eco.tcl``, ``make eco``) ran on run 10's routed
 database (``5_3_routed.odb`` of the development run of commit ab3a430) in
-that run's checkout, with the script of commit in which this record
-landed, on 3 threads (``NUM_CORES=3``). Its repair is unchanged: slew and
+that run's checkout, with the script of commit cd5a99a, on 3 threads
+(``NUM_CORES=3``). Its repair is unchanged: slew and
 capacitance with 10% margins on extraction, setup to +10 ps, hold to +10 ps,
 legalization of the new and resized cells only. What changed is the route:
 global route gives the 157 changed nets new guides, every signal wire is
