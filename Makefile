@@ -108,8 +108,9 @@ $(STAMPS)/route.done: $(STAMPS)/global_route.done
 	touch $@
 
 # timing ECO on the routed database: its result replaces 5_route.odb. The
-# final stage takes it only with ECO=1: it reroutes only the changed nets,
-# but on run 10's database its detailed route ended at 1,106 violations.
+# final stage takes it only with ECO=1. It routes the block again from the
+# guides, which ended with no violation on run 10's database; no sign-off
+# has yet taken its result.
 ECO ?= 0
 $(STAMPS)/eco.key: FORCE $(STAMPS)/global_route.key
 	$(call content_key,$@,$(STAMPS)/global_route.key flow/eco.tcl,)

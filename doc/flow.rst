@@ -459,23 +459,30 @@ ECO
 
 ``flow/eco.tcl`` repairs the routed database and writes its result over
 ``5_route.odb``. The final stage takes it only with ``make final ECO=1``.
-Its first run (run 07) rerouted the whole block instead of the changed nets,
-and by default the final stage copies ``5_3_routed.odb`` back.
 
 The script reads the flow SDC again, because the route stage's written SDC
 has no slew limits. It keeps the clock gates and their enable nets from
 repair, since a buffer cannot go in front of a gate that repair may not
 touch (RSZ-3006). It extracts the block in a separate process, because
-``extract_parasitics`` rewrites all wires of the database that it reads,
-and the router then finds its wiring changed throughout. Repair takes
-the extraction for the nets that it leaves alone and estimates the nets
-that it makes or changes from placement. It repairs slew and capacitance
-with 10% margins, setup to +10 ps and hold to +10 ps with the delay cells,
-and legalizes only new and resized cells, with all other cells locked. The
-wires of each net whose pins were added, removed, resized or moved are
-taken off, and so are those of any net with a pin that lost its access
-point (DRT-1231), before ``detailed_route -no_pin_access``. The script then
-fills, writes the database and reports timing on a new extraction.
+``extract_parasitics`` rewrites all wires of the database that it reads.
+Repair takes the extraction for the nets that it leaves alone and estimates
+the nets that it makes or changes from placement. It repairs slew and
+capacitance with 10% margins, setup to +10 ps and hold to +10 ps with the
+delay cells, and legalizes only new and resized cells, with all other cells
+locked. Global route gives the changed nets new guides; then every signal
+wire is taken off and ``detailed_route`` routes the block again from the
+guides with the route stage's arguments. The stage stops when the route
+ends with a violation. It then fills, writes the database and reports
+timing on a new extraction.
+
+Its first run (run 07) rerouted the whole block from its old wires, with
+1.2 million violations in the first pass, because the extraction had
+rewritten them. Routing only the changed nets (commit 9c8ec20) stopped at
+1,106 violations on run 10's database after its pass cap, and from its sixth
+pass on each pass changed nothing; the cause was not traced. The full route
+from the guides (commit cd5a99a) ended there with no violation, at +26.1 ps
+setup and +11.8 ps hold on the flow's extraction, in 95 minutes on 3
+threads (runs/eco_full_reroute.rst).
 
 Final
 ~~~~~
@@ -698,7 +705,9 @@ the memory that the machine must have.
      -
 
 The ECO stage, run alone on 4 threads on run 07's routed database, took 93
-minutes and 22 GB, 77 minutes of it in detailed routing.
+minutes and 22 GB, 77 minutes of it in detailed routing. With the full route
+from the guides, on 3 threads on run 10's database, it took 100 minutes and
+18.7 GB, 95 of them in detailed routing.
 
 Stage margins
 -------------
