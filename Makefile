@@ -107,11 +107,11 @@ $(STAMPS)/route.done: $(STAMPS)/global_route.done
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb
 	touch $@
 
-# timing ECO on the routed database: its result replaces 5_route.odb. The
-# final stage takes it only with ECO=1. It routes the block again from the
-# guides, which ended with no violation on run 10's database; no sign-off
-# has yet taken its result.
-ECO ?= 0
+# timing ECO on the routed database: its result replaces 5_route.odb, and
+# the final stage takes it unless ECO=0. It repairs on extraction and routes
+# the block again from the guides, which ended with no violation on run
+# 10's database.
+ECO ?= 1
 $(STAMPS)/eco.key: FORCE $(STAMPS)/global_route.key
 	$(call content_key,$@,$(STAMPS)/global_route.key flow/eco.tcl,)
 

@@ -105,7 +105,15 @@ foreach inst [$block getInsts] {
 # pin in a new session (RSZ-0074).
 global_route -start_incremental
 est::set_parasitics_src placement
+
+# scan_mode is a constant in both modes, and repair leaves the nets that it
+# holds constant alone, while sign-off checks the slew of every net: in the
+# development run of commit 17d6a4e its inverter drove three loads 28 um
+# away at 0.68 ns at SS. Slew and capacitance are repaired with it free, as
+# in the global-route hook, and the case analysis is set again for timing.
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports scan_mode]
 report_step repair_design
 
 repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
