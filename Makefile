@@ -113,7 +113,7 @@ $(STAMPS)/route.done: $(STAMPS)/global_route.done
 # 10's database.
 ECO ?= 1
 $(STAMPS)/eco.key: FORCE $(STAMPS)/global_route.key
-	$(call content_key,$@,$(STAMPS)/global_route.key flow/eco.tcl,)
+	$(call content_key,$@,$(STAMPS)/global_route.key flow/eco.tcl flow/eco_clock.tcl,)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

@@ -99,6 +99,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# clock nets to registers over the clock slew limit
+source [file join [file dirname [info script]] eco_clock.tcl]
+report_step clock_nets
+
 # Repair reads the extraction for every net that it leaves alone and
 # estimates the nets that it makes or changes from placement. The routed
 # source builds its trees from the stored guides, which do not reach every
