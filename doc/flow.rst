@@ -458,16 +458,29 @@ ECO
 ~~~
 
 ``flow/eco.tcl`` repairs the routed database and writes its result over
-``5_route.odb``. The final stage takes it only with ``make final ECO=1``.
+``5_route.odb``. Since commit dc28ec2 the final stage takes it by default
+(``make final ECO=0`` leaves it out).
 
 The script reads the flow SDC again, because the route stage's written SDC
 has no slew limits. It keeps the clock gates and their enable nets from
 repair, since a buffer cannot go in front of a gate that repair may not
 touch (RSZ-3006). It extracts the block in a separate process, because
 ``extract_parasitics`` rewrites all wires of the database that it reads.
+Before repair, ``flow/eco_clock.tcl`` mends the clock nets to registers
+whose worst register or SRAM clock pin is over 68 ps at SS on the
+extraction (sign-off allows 60 ps at TT; a lane clock gate copy's loads
+read 71.1 ps at SS for 60.0 ps at TT). A clock gate copy (``ICGx5``) takes
+``ICGx8DC``; any other driver gets a ``BUFx6f`` at the centroid of the loads
+over that figure, driving them. On the development layout of commit 17d6a4e
+it split two ``cfg_clk`` leaf nets, one of which the global router had
+taken 150 um round on M3 for loads 32 um apart (260 ps at TT), and one net
+behind a lane clock gate copy that already had ``ICGx8DC``.
 Repair takes the extraction for the nets that it leaves alone and estimates
 the nets that it makes or changes from placement. It repairs slew and
-capacitance with 10% margins, setup to +10 ps and hold to +10 ps with the
+capacitance with ``scan_mode`` free (repair leaves the nets that a constant
+holds alone, and sign-off checks them: in the same layout the inverter of
+``scan_mode`` drove three loads 28 um away at 0.68 ns at SS) and with 10%
+margins, setup to +10 ps and hold to +10 ps with the
 delay cells, and legalizes only new and resized cells, with all other cells
 locked. Global route gives the changed nets new guides; then every signal
 wire is taken off and ``detailed_route`` routes the block again from the
@@ -661,8 +674,8 @@ before it, so a change redoes its stage and all later ones.
      - ``eco.tcl``
 
 Detailed routing has no key and is redone whenever global
-routing is, and the final stage follows detailed routing (and the ECO stage
-with ``ECO=1``). ``ECO`` is in no key, so changing it alone redoes nothing.
+routing is, and the final stage follows the ECO stage (or detailed routing
+with ``ECO=0``). ``ECO`` is in no key, so changing it alone redoes nothing.
 To take the other path, remove ``build/flow/stamps/lanes4/final.done``.
 A new ``flow/layer_rc.tcl`` changes ``set_rc.tcl`` and so all keys.
 

@@ -125,9 +125,10 @@ writes the run's figures to `runs/signoff.csv`.
 
 Flow targets, one stage each, each redone when the content of its inputs
 changes: `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`,
-`eco` (timing ECO on the routed database, which reroutes only the changed
-nets; `final` takes it only with `ECO=1`, since its detailed route has not
-yet ended clean on this block) and `final` (fill, extraction and GDS). Other targets: `make
+`eco` (timing ECO on the routed database: clock slew, slew, capacitance,
+setup and hold repaired on extraction, then the block routed again from the
+guides; `final` takes it unless `ECO=0`) and `final` (fill, extraction and
+GDS). Other targets: `make
 check-floorplan`, `make trial-synth` (3, 4 and 6 lanes), `make bump-sources`
 (IR sources from the bump model), `make layer-rc` (per-layer R and C from
 extraction of the routed block), and the project's own checks `make
