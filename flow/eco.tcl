@@ -99,16 +99,19 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# clock nets to registers over the clock slew limit
-source [file join [file dirname [info script]] eco_clock.tcl]
-report_step clock_nets
-
 # Repair reads the extraction for every net that it leaves alone and
 # estimates the nets that it makes or changes from placement. The routed
 # source builds its trees from the stored guides, which do not reach every
 # pin in a new session (RSZ-0074).
 global_route -start_incremental
 est::set_parasitics_src placement
+
+# Clock nets to registers over the clock slew limit. Their new nets must be
+# made after global_route -start_incremental, or the end of the incremental
+# route gives them no guides and the detailed route leaves them unrouted,
+# as it did on the development layout of commit 17d6a4e.
+source [file join [file dirname [info script]] eco_clock.tcl]
+report_step clock_nets
 
 # scan_mode is a constant in both modes, and repair leaves the nets that it
 # holds constant alone, while sign-off checks the slew of every net: in the
@@ -204,7 +207,13 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  error "eco: the design has unrouted nets: [lrange $unrouted 0 9]"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
