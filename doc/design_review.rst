@@ -247,20 +247,29 @@ a347694, recorded in runs/08_closure.rst.
      - serious
      - The ECO loaded the routed database in a fresh session, and its
        detailed route restarted the whole block.
-     - Open. The stage reroutes only the changed nets since commit
-       9c8ec20. On run 10's database it repaired on extraction (slew pins
-       over the flow's limit from 392 to 117) but its detailed route ended
-       at 1,106 violations after its pass cap (runs/10_signoff.rst), so it
-       stays outside ``make signoff`` (ECO=1).
-     - ``make eco``
+     - Fixed differently. Routing only the changed nets (commit 9c8ec20)
+       stopped at 1,106 violations on run 10's database. Since commit
+       cd5a99a the stage keeps OpenROAD's incremental global route for the
+       changed nets' guides, then takes off every signal wire and routes
+       the block again from the guides: on run 10's database it ended with
+       no violation (runs/eco_full_reroute.rst). Since commit dc28ec2 the
+       final stage takes it by default, with slew repaired with
+       ``scan_mode`` free, and since ab45019 it also mends clock nets over
+       the clock slew limit. Run 12's layout is the first built with it:
+       0 violations after 7 passes, +26.1 ps setup, +9.7 ps hold.
+     - run 12 routing, electrical, clocks
    * - F4
      - serious
      - The layer fit took each net's resistance with its vias and wrote the
        platform's via values back, so vias counted twice (M2 at 86.9 ohm/um).
      - Each cut layer is a term of its own in the fit. Run 07's extraction
        gives M2 29.7 ohm/um and vias of 17.6 to 8.7 ohm. Run 08 is the first
-       layout built with the block's values from placement on.
-     - ``make layer-rc``, run 08 ``make correlation``
+       layout built with the block's values from placement on. The estimate
+       then read a median 0.78 of extraction in run 10, so since commit
+       17d6a4e signal wire and cut resistance are written at 1.3 times the
+       fit (refitted on run 10); run 12, built with them, reads 0.92, with
+       32.9% of nets within 10% (16.7% in run 10). The 95% is not met.
+     - ``make layer-rc``, run 12 ``make correlation``
    * - F5
      - serious
      - No step repaired setup at placement, and synthesis barred SLVT, so
@@ -287,11 +296,17 @@ a347694, recorded in runs/08_closure.rst.
        drove 59 loads at 1.84 ns in run 09; since commit 5e4acd4 the
        global-route hook repairs slew with ``scan_mode`` free. Leaf buffers
        of up to 30 registers gave 63.7 ps of clock slew at TT; since commit
-       ab3a430 those over 65 ps at SS take the next drive. Run 10 still has
+       ab3a430 those over 65 ps at SS take the next drive. Run 10 still had
        39 pins over 0.32 ns on the scan-enable tree, repaired on global-route
        parasitics that read about a fifth low, and one clock leaf at
-       64.5 ps.
-     - run 10 electrical and clocks
+       64.5 ps. Since commit 17d6a4e the global-route repair aims 20% under
+       the flow's limits on parasitics with the scaled resistance, and clock
+       gate copies over 50 ps at SS take ICGx8DC. The development layout of
+       that commit then had 4 slew pins (one net held constant by
+       ``scan_mode``, 0.68 ns) and 19 clock pins over 60 ps (two ``cfg_clk``
+       leaf nets routed round, up to 260 ps). The ECO stage repairs both on
+       extraction, and run 12 passes electrical and clocks.
+     - run 12 electrical and clocks
    * - F8
      - moderate
      - Global-route repair aimed exactly at +35 ps, and routing took 7 ps.

@@ -764,10 +764,35 @@ flow's layer R and C and global-route settings, and compares the estimated
 wire delay of each net over 20 um, and the slack of the 1,000 worst
 endpoints, with the final extraction. It also prints the spread by the
 layer that carries most of each net's global route and for the SRAM outputs
-to the lanes and the leaf bus. On run 08, the first layout built with the
-block's own R and C, 17.5% of 6,499 nets were within 10% and 38.9% of the
-endpoints within 15 ps, against 95% each. Run 10 gave these figures
-(estimate over extraction; runs/10_signoff.rst):
+to the lanes and the leaf bus. Three attempts are recorded, against 95% of
+nets and 95% of endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layer values
+     - Nets within 10%
+     - Endpoints within 15 ps
+     - Median, estimate over extraction
+   * - 07
+     - the platform's
+     - 25.9%
+     - 27.3%
+     - 
+   * - 10
+     - fitted to run 07, vias a term of their own
+     - 16.7% of 7,425
+     - 47.7%
+     - 0.78 (0.61, 1.02)
+   * - 12
+     - refitted to run 10, signal resistance times 1.3
+     - 32.9% of 7,885
+     - 47.9%
+     - 0.92 (0.70, 1.25)
+
+By class in run 12 (runs/12_signoff.rst), median (tenth, ninetieth
+percentile) and the share within 10%; run 10's median in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -777,53 +802,51 @@ endpoints within 15 ps, against 95% each. Run 10 gave these figures
      - Median (tenth, ninetieth percentile)
      - Within 10%
    * - all over 20 um
-     - 7,425
-     - 0.78 (0.61, 1.02)
-     - 16.7%
+     - 7,885
+     - 0.92 (0.70, 1.25) [0.78]
+     - 32.9%
    * - mostly on M2
-     - 2,276
-     - 0.71 (0.58, 0.89)
-     - 7.6%
+     - 2,401
+     - 0.81 (0.65, 1.03) [0.71]
+     - 21.6%
    * - mostly on M3
-     - 1,798
-     - 0.79 (0.65, 0.95)
-     - 15.3%
+     - 1,934
+     - 0.94 (0.75, 1.22) [0.79]
+     - 41.6%
    * - mostly on M4
-     - 1,214
-     - 0.79 (0.62, 0.99)
-     - 21.5%
+     - 1,150
+     - 0.95 (0.75, 1.22) [0.79]
+     - 37.9%
    * - mostly on M5
-     - 711
-     - 0.84 (0.58, 1.12)
-     - 26.4%
+     - 885
+     - 1.04 (0.74, 1.38) [0.84]
+     - 32.3%
    * - mostly on M6
-     - 1,405
-     - 0.87 (0.66, 1.21)
-     - 23.9%
+     - 1,478
+     - 0.99 (0.76, 1.40) [0.87]
+     - 36.0%
    * - mostly on M7
-     - 21
-     - 1.06 (0.86, 1.26)
-     - 38.1%
+     - 37
+     - 0.97 (0.76, 1.15) [1.06]
+     - 51.4%
    * - SRAM outputs to the lanes
-     - 645
-     - 0.74 (0.51, 1.00)
-     - 12.9%
+     - 646
+     - 0.90 (0.65, 1.21) [0.74]
+     - 30.0%
    * - leaf bus
-     - 272
-     - 0.77 (0.66, 0.97)
-     - 15.1%
+     - 165
+     - 0.88 (0.72, 1.11) [0.77]
+     - 31.5%
 
-The endpoints: 47.7% within 15 ps. The estimate is low on every layer but
-M7, and lowest on M2 and at the SRAM outputs, whose pins lie on M4 at the
-macro edge. On 48 sampled nets of run 09 the estimated wire capacitance was
-a median 1.06 times the extracted one, so the shortfall is in resistance
-along the routed path: the vias and pin-access jogs of the detailed route
-are the suspect, since short nets read lower (0.76 at 20 to 40 um, 0.83 at
-80 to 160 um in run 09). The correlation fault (the check's own
-estimate written as a SPEF with every resistance scaled by 1.3, read back
-as the extraction) gives a median of 0.78 with a tenth-to-ninetieth spread
-of 0.77 to 0.79 on run 10's database, the same median as the real
-extraction, so the extraction behaves like the estimate with about 1.3
-times its resistance, spread widely about it. The layer values would have
-to absorb that to correlate, which changes ``set_rc.tcl`` and reruns the
-flow from synthesis; that has not been done.
+The scale brought the median near 1 on every layer but M2, and doubled the
+share of nets within 10%, but the spread of single nets about the median
+stayed about as wide (a tenth-to-ninetieth range of 0.55 against 0.41), and
+the endpoints did not move. In run 10, on 48 sampled nets of run 09, the
+estimated wire capacitance was a median 1.06 times the extracted one, and
+short nets read lower than long ones (0.76 at 20 to 40 um, 0.83 at 80 to
+160 um), which points at the vias and pin-access jogs of the detailed
+route; the cause of the spread is not traced. The correlation fault (the
+check's own estimate written as a SPEF with every resistance scaled by 1.3,
+read back as the extraction) gave a median of 0.78 on run 10's database,
+the same as the real extraction then, which is where the scale of 1.3 came
+from. The target stays open after these three attempts.

@@ -15,11 +15,12 @@ off, and the run that gave each is named.
 Placement
 ---------
 
-The outline is derived from the synthesized area at 53% utilization with a
-3:2 ratio, within the 44,566 um2 fixed at RTL freeze. Run 10's die is
-247.104 x 166.320 um (41,098 um2); run 08's was 249.264 x 168.480 um, and
-runs 06 and 07 had 257.904 x 172.800 um. The outline is to be held fixed from the signed-off run on, and the
-committed LEF (views/gumiho_ann.lef) gives the current one. The core lies
+The outline is pinned since commit 17d6a4e: a die of 247.104 x 166.320 um
+(41,098 um2), run 10's, within the 44,566 um2 fixed at RTL freeze, with the
+3:2 ratio (1.4987). Run 12 was built in it at 53.08% of the core at the
+synthesized count. Earlier outlines followed the synthesized area: run 08's
+was 249.264 x 168.480 um, and runs 06 and 07 had 257.904 x 172.800 um. The
+committed LEF (views/gumiho_ann.lef) gives it. The core lies
 2.16 um inside the die on all sides. Both instances are placed unrotated
 (R0), so that each pin edge faces its partner and the clock pin faces the
 spine.
@@ -126,9 +127,9 @@ Insertion delay and skew
 
 The ``core_clk`` insertion delay is counted from the pin to every register
 and SRAM clock pin. The Liberty models carry it as the clock tree path of
-``core_clk``. Run 10, extracted, gave these figures (ps), within the
+``core_clk``. Run 12, extracted, gave these figures (ps), within the
 specification's 350 ps and 80 ps at both corners. The latest pin at the slow
-corner is an SRAM clock pin.
+corner is a lane register behind a buffer that the ECO stage added.
 
 .. list-table::
    :header-rows: 1
@@ -139,19 +140,19 @@ corner is an SRAM clock pin.
      - Latest
      - Skew
    * - slow
-     - 242.4
-     - 269.3
-     - 296.9
-     - 54.5
+     - 235.8
+     - 275.8
+     - 306.7
+     - 70.8
    * - fast
-     - 153.4
-     - 172.4
-     - 195.9
-     - 42.5
+     - 153.1
+     - 178.2
+     - 207.6
+     - 54.5
 
-The slow model carries 283.2 ps at ``core_clk`` and the fast model
-187.1 ps, which with the late derate of 1.05 agree with the clock tree
-check within 0.5 ps.
+The slow model carries 292.6 ps at ``core_clk`` and the fast model
+198.3 ps, which with the late derate of 1.05 agree with the clock tree
+check within 0.6 ps.
 
 The typical corner is given by the typical model only.
 
@@ -383,10 +384,10 @@ The plan estimated 45 mW at the workload, 19.5 mW of it in the 13 SRAMs at
 search, 50.9 mW of it in the SRAMs, with 1.5 mW added to each SRAM's own
 Liberty power. The sign-off limits now take the SRAM view's power alone.
 
-Run 10 draws 58.56 mW at the typical corner over the workload's search, in
-sign-off's power table with nothing added to the SRAMs, which is 84 mA in
-each rail at 0.7 V. The block's own worst static drop is 6.95 mV (0.99%)
-on VDD and 7.95 mV (1.14%) on VSS, from ``make ir_drop`` with the bump
+Run 12 draws 59.28 mW at the typical corner over the workload's search, in
+sign-off's power table with nothing added to the SRAMs, which is 85 mA in
+each rail at 0.7 V. The block's own worst static drop is 7.21 mV (1.03%)
+on VDD and 10.60 mV (1.51%) on VSS, from ``make ir_drop`` with the bump
 sources above. The chip's drop comes on top of it.
 
 Scan

@@ -111,6 +111,18 @@ in the design. ``rdata_q`` is written again at every edge that sets
 ``done_q``, so the stale value never reaches ``reg_rdata``. This is reasoning,
 not a proof, and signoff's prover did not decide it within its time limit.
 
+Run 12 (``make signoff`` at commit 3532d3a, after the packed-array change)
+drew a different set of 30 mutants. 28 were caught (93.3%, against 85%), all
+20 control mutants were caught, one was proved equivalent, and two
+survived: ``read_pending_q`` stuck at 1 as above, and a new one,
+``rtl/gumiho_register_bridge.sv`` line 119, where the reset term of
+``u_register_bridge.access_valid`` is stuck at 1 (the mutant tool names the
+reset net ``g_lane[0].u_lane.rst_n``, the synchronized core reset that the
+bridge shares). It is listed here as a miss: no test that catches it has
+been written yet, and whether it can change a port was not worked out.
+Line coverage was 99.9% (893 of 894) and branch coverage 99.2% (370 of
+373) in that run.
+
 In the first full sign-off (run 06, layout of commit 5d5bf8c with the
 testbench of commit 1e257b9), every run passed on the synthesized and the
 final netlist from three random starts and from all ones (gatesim, 24 of 24
@@ -150,4 +162,5 @@ run on a scratch synthesis of that RTL before the commit (``signoff run
 --only rtl``, the flow's own synthesis settings), passed 7 of its 8 items and
 failed only the then stale pending row; 32 of 34,609 compare points rest on
 20,000 random cycles rather than a proof (the heap's entry bits among
-them).
+them). Run 12, the first layout synthesized from that RTL, passed the
+``rtl`` check (7 of 7 items) and equivalence (6 of 6).

@@ -152,3 +152,21 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 0
      - 12,899 cells without the SRAMs
+   * - `eco_full_reroute <eco_full_reroute.rst>`_
+     - cd5a99a (ECO stage alone on run 10's routed database)
+     - ECO, routed again from the guides
+     - +26.1 (flow, extracted)
+     - 0.0
+     - +11.8 (flow, extracted)
+     - 
+     - 0
+     - 
+   * - `12_signoff <12_signoff.rst>`_
+     - 3532d3a (make signoff; flow of 17d6a4e, ECO and final of ab45019)
+     - GDS, full sign-off with the ECO stage, SIGNOFF OPEN (power, ir)
+     - +43.0 (sign-off, func SS)
+     - 0.0
+     - +11.2 (sign-off, FF)
+     - 0
+     - 0
+     - 13,155 cells without the SRAMs

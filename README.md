@@ -9,72 +9,65 @@ descriptors with their FP32 squared distances. Four distance lanes do the
 arithmetic, exactly, at 850 MHz. The block is one flat ASAP7 layout built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![clock nets of the routed block](runs/10_signoff.png)
+![clock nets of the routed block](runs/12_signoff.png)
 
-The picture shows the clock nets of the routed block of run 10: the trunk
+The picture shows the clock nets of the routed block of run 12: the trunk
 rises from the clock pin at mid-south to an H-tree on M6 and M7 between the
 four centroid bank columns, with the bucket table in the north-east corner.
 
 ## Status
 
-The RTL is frozen at commit dcdb5a4. The block is not signed off. The
-figures below come from run 10, `make signoff SIGNOFF_RECORD=--record` at
-commit e6a2352 (runs/10_signoff.rst), which ended with SIGNOFF FAIL and 23
-checks passed: its only failed item was a pending row for routing, which
-passed and so was stale. Run 11, `make signoff SIGNOFF_RECORD=--record` at
-commit 4bd34de on the same layout with the pending list brought to run 10,
-ended with SIGNOFF OPEN, 24 checks passed, and the same figures. Both took
-their flow stages from development runs of commits faea728 and ab3a430
-through the content keys of the clean checkout's build, whose flow inputs
-are the same as at e6a2352 and 4bd34de.
+The RTL was frozen at commit dcdb5a4; since commit 17d6a4e the branch
+heap's and k-best list's entries are declared as packed arrays, with the
+same function, so that synthesis keeps the RTL's register names. The block
+is not signed off. The figures below come from run 12, `make signoff
+SIGNOFF_RECORD=--record` at commit 3532d3a (runs/12_signoff.rst), which
+ended with SIGNOFF OPEN and 27 checks passed; only power and ir are open,
+both stopped by the command on the locked SRAM power of zero. Its flow
+stages came from a development run of commits 17d6a4e and ab45019 (the ECO
+and final stages) through the content keys of the clean checkout's build,
+whose flow inputs are the same as at 3532d3a.
 
-| Target (specification) | Limit | Run 10 | State |
+| Target (specification) | Limit | Run 12 | State |
 |---|---|---|---|
 | workload cycles per query | at most 1,176 | 1,164 | met |
 | testbench runs | all pass | 16 of 16 on the RTL; gatesim 24 of 24 on both netlists | met |
 | line and branch coverage | at least 90% | 99.9% and 99.2% | met |
-| mutants caught | 85% and 70% | 96.7% and 100% | met, 1 survivor in doc/verification.rst |
-| cells | about 51,000 (ceiling 1.5 times the plan) | 98,413 synthesized, 94,602 without buffers and ties against a ceiling of 153,000 | size check passes |
-| die, 3:2 at 53% | at most 44,566 um2 | 247.104 x 166.320 um (41,098 um2), 52.60%, ratio 1.4987 | met |
-| setup WNS after detailed placement | at least +120 ps | +128.5 ps | met |
-| setup WNS after the clock tree | at least +70 ps, hold 0 | +120.3 ps, hold +15.7 ps | met |
-| setup WNS after global route | at least +35 ps | +58.8 ps, hold +14.3 ps | met |
-| setup and hold, routed and extracted | 0 ps | flow +15.7 / +11.1 ps; sign-off +18.4 ps setup (func SS), +11.9 ps hold (FF), both modes | met |
-| insertion delay and skew | 350 ps and 80 ps | 242 to 297 ps and 54.5 ps at SS, 153 to 196 ps and 42.5 ps at FF | met |
-| clock slew | 60 ps at TT | 64.5 ps on 4 pins behind one clock-gate copy; port skew 21.4 ps against 58.8 ps | open |
-| slew and capacitance | Liberty and sign-off limits | 39 pins over 0.32 ns at SS (0.388 ns, scan-enable pins of clock-gate copies) | open |
-| SLVT share | at most 32% | 0.35% | met |
+| mutants caught | 85% and 70% | 93.3% (28 of 30) and 100% | met; 2 survivors listed in doc/verification.rst, one new without a test yet |
+| cells | about 51,000 (ceiling 1.5 times the plan) | 98,341 synthesized | size check passes |
+| die, 3:2 at 53% | at most 44,566 um2 | 247.104 x 166.320 um (41,098 um2), pinned; 52.78% at placement | met |
+| setup WNS after detailed placement | at least +120 ps | +123.7 ps | met |
+| setup WNS after the clock tree | at least +70 ps, hold 0 | +116.3 ps, hold +17.6 ps | met |
+| setup WNS after global route | at least +35 ps | +56.9 ps, hold +19.6 ps | met |
+| setup and hold, routed and extracted | 0 ps | flow +26.1 / +9.7 ps; sign-off +43.0 ps setup, +11.2 ps hold, both modes | met |
+| insertion delay and skew | 350 ps and 80 ps | 235.8 to 306.7 ps and 70.8 ps at SS, 153.1 to 207.6 ps and 54.5 ps at FF | met |
+| clock slew | 60 ps at TT | passes; port skew 35.5 ps against 58.8 ps | met |
+| slew and capacitance | Liberty and sign-off limits | passes at every corner | met |
+| SLVT share | at most 32% | 0.1% | met |
 | scan chains flushed | every chain | 9 of 9 on the final netlist | met |
 | four-state reset simulation | no unknown control output | pass | met |
 | router violations | none | none | met |
 | DRC and LVS | kit decks | pass | met |
 | equivalence, final to synthesized | proved | proved | met |
-| RTL to final netlist | proved | 298 registers differ: the netlist names two register arrays unlike the RTL | open |
-| power at the workload | estimate 45 mW | 58.56 mW at TT (sign-off's power table) | noted |
-| static IR drop | 2% per rail | 0.99% VDD, 1.14% VSS (`make ir_drop`) | met by the own check |
-| correlation | 95% within 10% wire, 15 ps slack | 16.7% of nets, 47.7% of endpoints | open |
-| hand-off views | checks pass | LEF and insertion pass; s_query_tready 18.5 to 19.6 ps and m_axi_arvalid up to 7.6 ps early in the models | open |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (a stale pending row); run 11 SIGNOFF OPEN, 24 passed | open |
+| RTL to final netlist | proved | passes (7 of 7) | met |
+| power at the workload | estimate 45 mW | 59.28 mW at TT (sign-off's power table) | noted |
+| static IR drop | 2% per rail | 1.03% VDD, 1.51% VSS (`make ir_drop`) | met by the own check; sign-off's check stops (tool) |
+| correlation | 95% within 10% wire, 15 ps slack | 32.9% of nets, 47.9% of endpoints | open after three attempts |
+| hand-off views | checks pass | LEF, models within 1.04 ps at every corner, insertion within 0.6 ps | met |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed, open: power, ir | open |
 
 Every miss stands in `signoff/pending` with its figure. Sign-off's power and
 ir checks stop on the locked SRAM power of 0.0 mW, which the command does
-not accept, so both stay open as tool items; the project's own drop check
-(`scripts/ir_drop.tcl`) stands in with the same bump sources and sign-off's
-power table. The per-layer R and C in `flow/layer_rc.tcl` are fitted to the
-extraction of run 07, with a term for each via layer, and run 08 is the
-first layout built with them. The die follows the synthesized area at 53%,
-so it is smaller than the 257.904 x 172.800 um of runs 06 and 07; it is to
-be pinned before the chip places the block.
-
-What stays open after run 10, each with its cause in runs/10_signoff.rst:
-the slew of the scan-enable tree at the clock-gate copies, which met the
-flow's limit on global-route parasitics that read about a fifth low; one
-clock leaf at 64.5 ps; the RTL comparison, which pairs the wrong registers
-because synthesis names two register arrays unlike the RTL; the
-correlation of global route with extraction; and the output arcs of two
-ports in the hand-off models. The ECO stage, which would repair on
-extraction, does not yet converge in its detailed route and is not part of
-`make signoff`.
+not accept (retried with signoff 1.6d this run), so both stay open as tool
+items; the project's own drop check (`scripts/ir_drop.tcl`) stands in with
+the same bump sources and sign-off's power table. Correlation of the global
+route's estimate with extraction stays open after three recorded attempts
+(runs 07, 10 and 12): scaling the fitted layer resistance by 1.3 brought
+the median to 0.92, but single nets still spread widely about it. The
+per-layer R and C in `flow/layer_rc.tcl` are fitted to the extraction of
+run 10, with a term for each via layer and signal resistance at 1.3 times
+the fit. Release 1.0 is not made, because power, ir and correlation are
+open.
 
 ## Layout of the repository
 
@@ -144,7 +137,7 @@ scan, the SPEF, the constraints of each mode at each corner, and a Liberty
 model at the slow, typical and fast corners, each written with one corner
 loaded. It then checks the LEF against the database and the GDS, each
 model's port arcs against the layout's timing, and each model's core_clk
-insertion against the clock tree check. The LEF and the models of run 10's
+insertion against the clock tree check. The LEF and the models of run 12's
 layout are committed in `views/` and compared with a fresh build at sign-off
 (`make update-views` copies them). doc/integration.rst gives what the chip
 needs to place the two instances.
