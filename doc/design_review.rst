@@ -239,10 +239,12 @@ a347694, recorded in runs/08_closure.rst.
        no delay buffers are needed. The root buffer at the pin stays, ahead
        of the H-tree's root at the centre (about 97 ps from the pin to the
        H-tree in run 09). The SRAM clock pins are still hung on the nearest
-       leaf's feed after the tree, and in run 10 an SRAM clock pin is the
+       leaf's feed after the tree, and in run 10 an SRAM clock pin was the
        latest at SS (296.9 ps, 54.5 ps of skew); no separate target is set
-       for them.
-     - run 10, ``make clock_tree``
+       for them. In run 12 the latest at SS is a lane register behind a
+       buffer that the ECO stage added for clock slew (306.7 ps, 70.8 ps
+       of skew, within 80).
+     - run 12, ``make clock_tree``
    * - F3
      - serious
      - The ECO loaded the routed database in a fresh session, and its
