@@ -46,7 +46,9 @@ runs are listed in design.json and named in the design review table.
        swept over every cycle of a register transfer, and an access in the
        first cycle after each reset; in ``test=core_reset`` also a write of
        CTRL.ENABLE requested during a core reset, with the edge at which
-       ``s_query_tready`` first rises
+       ``s_query_tready`` first rises, and a write and a read of
+       LOAD_DATA_HIGH cut by a core reset in every cycle, with INDEX and
+       the two table words that the access may reach read back
    * - ``test=control``
      - ENABLE cleared mid-packet, BUDGET and DESC_BASE written during a
        search, result stream held low
@@ -118,8 +120,43 @@ survived: ``read_pending_q`` stuck at 1 as above, and a new one,
 ``rtl/gumiho_register_bridge.sv`` line 119, where the reset term of
 ``u_register_bridge.access_valid`` is stuck at 1 (the mutant tool names the
 reset net ``g_lane[0].u_lane.rst_n``, the synchronized core reset that the
-bridge shares). It is listed here as a miss: no test that catches it has
-been written yet, and whether it can change a port was not worked out.
+bridge shares).
+
+A table-load sweep was added to ``test=core_reset`` for it: a write and a
+read of LOAD_DATA_HIGH, each cut by a core reset in every core_clk cycle of
+the access, then INDEX and table words 0 and 5 read back. With the old
+testbench, all twelve runs passed on a copy of the RTL in which
+``u_registers.write_low_q`` has lost its reset; the sweep fails it
+(``centroid word 0 reads a50000015a000001 after a core reset 0 cycles into a
+write of LOAD_DATA_HIGH, expected a500000100000000``). The sweep does not
+catch the ``access_valid`` mutant: run 12's mutant netlist
+(``mutants/mutated.v`` of that run) built with the new testbench passes
+``test=core_reset`` with mutant 30 switched on. ``signoff run --only
+design,bench,coverage,mutants`` on the new testbench (same RTL, so the same
+draw as run 12) passed all runs in 13.8 s of simulation, with 99.9% of lines
+and 99.2% of branches covered and the mutants caught at 28 of 30 and 20 of
+20; the two survivors are the same.
+
+From reading the RTL, that mutant changes no port. The mutant's
+``access_valid`` follows ``core_start`` in reset as well. The core reset
+synchronizer drives its output low as soon as ``core_rst_n`` falls and holds
+it until the second core_clk edge after ``core_rst_n`` rises, so every core
+register sees the reset at two edges or more. At the first of them
+``request_seen``, ``busy_q`` and ``acknowledge_q`` take their reset values,
+so ``core_start`` is 0 from then on. The mutant's ``access_valid`` is
+therefore 1 at most for the one cycle after that edge, and only when the
+reset falls in the cycle in which an access starts. In that cycle the
+register unit is itself in reset: every register with a reset keeps it, and
+only ``rdata_q`` and the table port's copies (``load_write_q``,
+``load_index_q``, ``load_target_q``, ``write_high_q``) load. Each of these is
+written again before it is used: ``rdata_q`` by the next access at the edge
+that starts it, and the table copies at the edge that raises
+``load_valid_q``. The bridge takes ``access_rdata`` only while ``busy_q`` and
+``access_done`` are high, and both are held low by the reset. The table sees
+no ``load_valid``. With ``scan_mode`` high the synchronizer is bypassed, and
+a core reset of one cycle could show the mutant; the testbench runs no
+functional traffic in scan mode. This is reasoning, not a proof. The mutant
+stays listed as a survivor.
 Line coverage was 99.9% (893 of 894) and branch coverage 99.2% (370 of
 373) in that run.
 

@@ -104,7 +104,15 @@ This is the third recorded attempt (runs 07, 10 and 12, doc/flow.rst), and
 the target stays open in ``signoff/pending`` with these figures.
 
 Drop. The VSS drop rose from 1.14% to 1.51%, worst at a clock load cell on
-M1 at (69.8, 77.8) um; it was not traced further.
+M1 at (69.8, 77.8) um. Traced afterwards on this layout (``make ir_drop``'s
+VSS voltage table and the final database): the row there starts at x =
+68.9 um beside an SRAM, and its first two cells are the tree's BUFx24
+``clkbuf_3_1_0_core_clk_root`` and the tree builder's dummy load
+``clkload0`` (CKINVDCx16). The rail's first via to the M3 straps is at x =
+72.6 um, so both cells draw through 3 to 4 um of M1 and M2 rail fed from one
+side. The drop falls from 10.6 mV to 8.5 mV within 1.5 um along that rail,
+and is under 8 mV everywhere else on VSS. VDD's worst point (1.03%) is the
+same case: a BUFx12f at the start of a row at x = 69.0 um.
 
 Global route took 59 minutes as a stage on 12 threads (25 on 8 in run 10):
 four rounds of overflow iterations again, and a slew repair at the 20%

@@ -826,6 +826,105 @@ module gumiho_ann_tb;
     configure(BUDGET, intended_budget);
   endtask
 
+  // a table-load access (write or read of LOAD_DATA_HIGH) cut by a core reset in each core_clk cycle: it is
+  // performed once, before the reset or after it, so INDEX counts it at most once and only when it is performed
+  // after the reset, and the table holds the written word exactly where that one access put it
+  task automatic sweep_load_transfer();
+    localparam int WORD = 5;
+    logic [63:0] saved [2];
+    logic [63:0] word;
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] expected_select;
+    logic [31:0] low_read;
+    logic [31:0] high_read;
+    logic [31:0] ctrl_before;
+    bit done;
+    bit write;
+    bit after_release;
+    int span;
+    realtime release_time;
+
+    while (restoring) @(posedge cfg_clk);
+    ctrl_before = intended_ctrl;
+    configure(CTRL, 32'h0);
+    read_register(BUDGET, data);
+    span = int'(access_ack_cycle - access_request_cycle) + 4;
+    saved[0] = table_word(1'b0, 0);
+    saved[1] = table_word(1'b0, WORD);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      write = kind == 1;
+      for (int offset = 0; offset <= span; offset++) begin
+        low = 32'h5A00_0000 + 32'(2 * offset + kind);
+        high = 32'hA500_0000 + 32'(2 * offset + kind);
+        select(1'b0, WORD);
+        if (write) write_register(LOAD_DATA_LOW, low);
+        else read_register(LOAD_DATA_LOW, data);
+        fork
+          register_access(write, LOAD_DATA_HIGH, high, data, done);
+          begin
+            @(posedge reg_req);
+            wait_core(offset);
+            inside_cycle();
+            pulse_resets(1'b1, 1'b0);
+            release_time = core_release_time;
+          end
+        join
+        if (!done) fail("table-load access lost in a core reset");
+        after_release = access_ack_time >= release_time;
+
+        // INDEX restarts at 0 in the reset and counts only an access performed after it
+        expected_select = after_release ? 32'h1 : 32'h0;
+        expect_register(LOAD_SELECT, expected_select, '1,
+                        $sformatf("after a core reset %0d cycles into a %s of LOAD_DATA_HIGH", offset,
+                                  write ? "write" : "read"));
+        if (!write) begin
+          // performed before the reset it returns the high half of word WORD, after it the cleared half
+          word = table_word(1'b0, WORD);
+          if (data != (after_release ? 32'h0 : word[63:32])) begin
+            fail($sformatf("read of LOAD_DATA_HIGH cut by a core reset %0d cycles in returns %08h", offset, data));
+          end
+        end
+
+        // read back both words that the access may have written: the held low half is cleared by the reset
+        select(1'b0, 0);
+        read_register(LOAD_DATA_LOW, low_read);
+        read_register(LOAD_DATA_HIGH, high_read);
+        word = (write && after_release) ? {high, 32'h0} : saved[0];
+        if ({high_read, low_read} != word) begin
+          fail($sformatf("centroid word 0 reads %016h after a core reset %0d cycles into a %s of LOAD_DATA_HIGH, expected %016h",
+                         {high_read, low_read}, offset, write ? "write" : "read", word));
+        end
+        select(1'b0, WORD);
+        read_register(LOAD_DATA_LOW, low_read);
+        read_register(LOAD_DATA_HIGH, high_read);
+        // an access performed before the reset but acknowledged after it is performed again after it, so a
+        // write acknowledged after the release may also have reached word WORD
+        word = (write && !after_release) ? {high, low} : saved[1];
+        if ({high_read, low_read} != word && !(write && after_release && {high_read, low_read} == {high, low})) begin
+          fail($sformatf("centroid word %0d reads %016h after a core reset %0d cycles into a %s of LOAD_DATA_HIGH, expected %016h",
+                         WORD, {high_read, low_read}, offset, write ? "write" : "read", word));
+        end
+
+        // the table as loaded again
+        if (write) begin
+          select(1'b0, 0);
+          write_register(LOAD_DATA_LOW, saved[0][31:0]);
+          write_register(LOAD_DATA_HIGH, saved[0][63:32]);
+          select(1'b0, WORD);
+          write_register(LOAD_DATA_LOW, saved[1][31:0]);
+          write_register(LOAD_DATA_HIGH, saved[1][63:32]);
+        end
+        restoring = 1'b0;
+      end
+    end
+    restore_after_core_reset();
+    configure(BUDGET, intended_budget);
+    configure(CTRL, ctrl_before);
+  endtask
+
   // a master that keeps reg_req high through a cfg reset gets one new access
   task automatic hold_through_cfg_reset();
     logic [31:0] data;
@@ -1206,6 +1305,7 @@ module gumiho_ann_tb;
     register_gap_max = 0;
     reload_with_resets(core, cfg);
     sweep_register_transfer(core, cfg);
+    if (core && !cfg) sweep_load_transfer();
     if (!core) hold_through_cfg_reset();
     if (core && !cfg) enable_written_in_core_reset(4);
 
