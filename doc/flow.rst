@@ -790,6 +790,12 @@ nets and 95% of endpoints:
      - 32.9% of 7,885
      - 47.9%
      - 0.92 (0.70, 1.25)
+   * - 13
+     - as run 12 (its layout built again from an empty build, not an
+       attempt of its own)
+     - 33.2% of 7,875
+     - 52.6%
+     - 0.91 (0.70, 1.24)
 
 By class in run 12 (runs/12_signoff.rst), median (tenth, ninetieth
 percentile) and the share within 10%; run 10's median in brackets:

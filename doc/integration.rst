@@ -127,7 +127,7 @@ Insertion delay and skew
 
 The ``core_clk`` insertion delay is counted from the pin to every register
 and SRAM clock pin. The Liberty models carry it as the clock tree path of
-``core_clk``. Run 12, extracted, gave these figures (ps), within the
+``core_clk``. Run 13, extracted, gave these figures (ps), within the
 specification's 350 ps and 80 ps at both corners. The latest pin at the slow
 corner is a lane register behind a buffer that the ECO stage added.
 
@@ -140,18 +140,18 @@ corner is a lane register behind a buffer that the ECO stage added.
      - Latest
      - Skew
    * - slow
-     - 235.8
-     - 275.8
-     - 306.7
-     - 70.8
+     - 236.7
+     - 276.5
+     - 307.6
+     - 70.9
    * - fast
-     - 153.1
-     - 178.2
-     - 207.6
-     - 54.5
+     - 154.0
+     - 178.8
+     - 208.7
+     - 54.7
 
-The slow model carries 292.6 ps at ``core_clk`` and the fast model
-198.3 ps, which with the late derate of 1.05 agree with the clock tree
+The slow model carries 293.5 ps at ``core_clk`` and the fast model
+199.3 ps, which with the late derate of 1.05 agree with the clock tree
 check within 0.6 ps.
 
 The typical corner is given by the typical model only.
@@ -384,11 +384,15 @@ The plan estimated 45 mW at the workload, 19.5 mW of it in the 13 SRAMs at
 search, 50.9 mW of it in the SRAMs, with 1.5 mW added to each SRAM's own
 Liberty power. The sign-off limits now take the SRAM view's power alone.
 
-Run 12 draws 59.28 mW at the typical corner over the workload's search, in
+Run 13 draws 59.28 mW at the typical corner over the workload's search, in
 sign-off's power table with nothing added to the SRAMs, which is 85 mA in
 each rail at 0.7 V. The block's own worst static drop is 7.21 mV (1.03%)
-on VDD and 10.60 mV (1.51%) on VSS, from ``make ir_drop`` with the bump
-sources above. The chip's drop comes on top of it.
+on VDD and 10.58 mV (1.51%) on VSS, from ``make ir_drop`` with the bump
+sources above. Both worst points lie where a row starts beside an SRAM
+and a large clock tree cell stands 3 to 4 um from the rail's first via to
+the M3 straps (traced on run 12's layout in runs/12_signoff.rst, where
+VSS stayed under 8 mV elsewhere). The
+chip's drop comes on top of it.
 
 Scan
 ----

@@ -135,7 +135,10 @@ catch the ``access_valid`` mutant: run 12's mutant netlist
 design,bench,coverage,mutants`` on the new testbench (same RTL, so the same
 draw as run 12) passed all runs in 13.8 s of simulation, with 99.9% of lines
 and 99.2% of branches covered and the mutants caught at 28 of 30 and 20 of
-20; the two survivors are the same.
+20; the two survivors are the same. Run 13 (``make signoff`` at commit
+b61d6ba, with this testbench) passed bench (16 of 16 items) and gatesim (24
+of 24, the twelve runs on the synthesized and the final netlist), with the
+same coverage, mutant figures and survivors.
 
 From reading the RTL, that mutant changes no port. The mutant's
 ``access_valid`` follows ``core_start`` in reset as well. The core reset

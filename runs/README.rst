@@ -170,3 +170,12 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 0
      - 13,155 cells without the SRAMs
+   * - `13_signoff <13_signoff.rst>`_
+     - b61d6ba (make signoff from an empty build)
+     - GDS, full sign-off, SIGNOFF FAIL (rebuilt: models of run 12's layout), power and ir open
+     - +54.4 (sign-off, func SS)
+     - 0.0
+     - +11.6 (sign-off, FF)
+     - 0
+     - 0
+     - 13,153 cells without the SRAMs

@@ -9,9 +9,9 @@ descriptors with their FP32 squared distances. Four distance lanes do the
 arithmetic, exactly, at 850 MHz. The block is one flat ASAP7 layout built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![clock nets of the routed block](runs/12_signoff.png)
+![clock nets of the routed block](runs/13_signoff.png)
 
-The picture shows the clock nets of the routed block of run 12: the trunk
+The picture shows the clock nets of the routed block of run 13: the trunk
 rises from the clock pin at mid-south to an H-tree on M6 and M7 between the
 four centroid bank columns, with the bucket table in the north-east corner.
 
@@ -20,30 +20,32 @@ four centroid bank columns, with the bucket table in the north-east corner.
 The RTL was frozen at commit dcdb5a4; since commit 17d6a4e the branch
 heap's and k-best list's entries are declared as packed arrays, with the
 same function, so that synthesis keeps the RTL's register names. The block
-is not signed off. The figures below come from run 12, `make signoff
-SIGNOFF_RECORD=--record` at commit 3532d3a (runs/12_signoff.rst), which
-ended with SIGNOFF OPEN and 27 checks passed; only power and ir are open,
-both stopped by the command on the locked SRAM power of zero. Its flow
-stages came from a development run of commits 17d6a4e and ab45019 (the ECO
-and final stages) through the content keys of the clean checkout's build,
-whose flow inputs are the same as at 3532d3a.
+is not signed off. The figures below come from run 13, `make signoff
+SIGNOFF_RECORD=--record NUM_CORES=12` at commit b61d6ba from an empty
+build, so that the command built every flow stage itself
+(runs/13_signoff.rst). It ended with SIGNOFF FAIL and 25 checks passed:
+rebuilt failed because the committed hand-off models were those of run
+12's layout, and this run's detailed route differs; power and ir are open,
+both stopped by the command on the locked SRAM power of zero; lock was not
+applicable because the clone stood outside the folder of the locked
+limits. The models of run 13's layout are committed since 72db39e.
 
-| Target (specification) | Limit | Run 12 | State |
+| Target (specification) | Limit | Run 13 | State |
 |---|---|---|---|
 | workload cycles per query | at most 1,176 | 1,164 | met |
 | testbench runs | all pass | 16 of 16 on the RTL; gatesim 24 of 24 on both netlists | met |
 | line and branch coverage | at least 90% | 99.9% and 99.2% | met |
-| mutants caught | 85% and 70% | 93.3% (28 of 30) and 100% | met; 2 survivors listed in doc/verification.rst, one new without a test yet |
+| mutants caught | 85% and 70% | 93.3% (28 of 30) and 100% | met; 2 survivors listed in doc/verification.rst with the reasoning that neither changes a port (not proved) |
 | cells | about 51,000 (ceiling 1.5 times the plan) | 98,341 synthesized | size check passes |
 | die, 3:2 at 53% | at most 44,566 um2 | 247.104 x 166.320 um (41,098 um2), pinned; 52.78% at placement | met |
 | setup WNS after detailed placement | at least +120 ps | +123.7 ps | met |
 | setup WNS after the clock tree | at least +70 ps, hold 0 | +116.3 ps, hold +17.6 ps | met |
 | setup WNS after global route | at least +35 ps | +56.9 ps, hold +19.6 ps | met |
-| setup and hold, routed and extracted | 0 ps | flow +26.1 / +9.7 ps; sign-off +43.0 ps setup, +11.2 ps hold, both modes | met |
-| insertion delay and skew | 350 ps and 80 ps | 235.8 to 306.7 ps and 70.8 ps at SS, 153.1 to 207.6 ps and 54.5 ps at FF | met |
+| setup and hold, routed and extracted | 0 ps | flow +38.9 / +9.9 ps; sign-off +54.4 ps setup, +11.6 ps hold, both modes | met |
+| insertion delay and skew | 350 ps and 80 ps | 236.7 to 307.6 ps and 70.9 ps at SS, 154.0 to 208.7 ps and 54.7 ps at FF | met |
 | clock slew | 60 ps at TT | passes; port skew 35.5 ps against 58.8 ps | met |
 | slew and capacitance | Liberty and sign-off limits | passes at every corner | met |
-| SLVT share | at most 32% | 0.1% | met |
+| SLVT share | at most 32% | 0.54% | met |
 | scan chains flushed | every chain | 9 of 9 on the final netlist | met |
 | four-state reset simulation | no unknown control output | pass | met |
 | router violations | none | none | met |
@@ -52,18 +54,19 @@ whose flow inputs are the same as at 3532d3a.
 | RTL to final netlist | proved | passes (7 of 7) | met |
 | power at the workload | estimate 45 mW | 59.28 mW at TT (sign-off's power table) | noted |
 | static IR drop | 2% per rail | 1.03% VDD, 1.51% VSS (`make ir_drop`) | met by the own check; sign-off's check stops (tool) |
-| correlation | 95% within 10% wire, 15 ps slack | 32.9% of nets, 47.9% of endpoints | open after three attempts |
-| hand-off views | checks pass | LEF, models within 1.04 ps at every corner, insertion within 0.6 ps | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed, open: power, ir | open |
+| correlation | 95% within 10% wire, 15 ps slack | 33.2% of nets, 52.6% of endpoints | open after three attempts |
+| hand-off views | checks pass | LEF, models within 1.04 ps at every corner, insertion within 0.6 ps; rebuilt failed against run 12's models, now replaced | open in run 13 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed, failed: rebuilt, open: power, ir | open |
 
 Every miss stands in `signoff/pending` with its figure. Sign-off's power and
 ir checks stop on the locked SRAM power of 0.0 mW, which the command does
-not accept (retried with signoff 1.6d this run), so both stay open as tool
+not accept (retried with signoff 1.6d in runs 12 and 13), so both stay open as tool
 items; the project's own drop check (`scripts/ir_drop.tcl`) stands in with
 the same bump sources and sign-off's power table. Correlation of the global
 route's estimate with extraction stays open after three recorded attempts
-(runs 07, 10 and 12): scaling the fitted layer resistance by 1.3 brought
-the median to 0.92, but single nets still spread widely about it. The
+(runs 07, 10 and 12; run 13 repeats run 12's method): scaling the fitted
+layer resistance by 1.3 brought the median to 0.91, but single nets still
+spread widely about it. The
 per-layer R and C in `flow/layer_rc.tcl` are fitted to the extraction of
 run 10, with a term for each via layer and signal resistance at 1.3 times
 the fit. Release 1.0 is not made, because power, ir and correlation are
@@ -107,13 +110,14 @@ The sign-off command is
     make signoff
 
 It checks out HEAD into `build/signoff_tree`, builds it to GDS (two and a
-half hours on 8 threads in run 08), keeping that folder's earlier build and
+half hours on 8 threads in run 08; 3 hours 17 minutes on 12 threads in run
+13, whose whole command took 4 hours 23 minutes), keeping that folder's earlier build and
 redoing only the stages whose inputs' content changed (remove
 `build/signoff_tree` to build everything again), checks the bump sources against the
 final power grid, runs the project's own checks, builds the hand-off views,
 runs `signoff run signoff/gumiho_ann.toml` in both modes and then the
-project's drop check on sign-off's power table. It needs about 18 GB of
-memory in detailed routing. `make signoff SIGNOFF_RECORD=--record` also
+project's drop check on sign-off's power table. It needs about 21 GB of
+memory in the ECO stage's detailed route (20.7 GB in run 13). `make signoff SIGNOFF_RECORD=--record` also
 writes the run's figures to `runs/signoff.csv`.
 
 Flow targets, one stage each, each redone when the content of its inputs
@@ -137,7 +141,7 @@ scan, the SPEF, the constraints of each mode at each corner, and a Liberty
 model at the slow, typical and fast corners, each written with one corner
 loaded. It then checks the LEF against the database and the GDS, each
 model's port arcs against the layout's timing, and each model's core_clk
-insertion against the clock tree check. The LEF and the models of run 12's
+insertion against the clock tree check. The LEF and the models of run 13's
 layout are committed in `views/` and compared with a fresh build at sign-off
 (`make update-views` copies them). doc/integration.rst gives what the chip
 needs to place the two instances.
