@@ -79,8 +79,8 @@ macros, coverage, exceptions, constrained, clocks, sdc, routing, gatesim,
 rtl, drc, mutants and goals. Open: power and ir, which stop on the locked
 SRAM power of zero ('tool:' rows); ``make ir_drop`` stands in and passes.
 The own checks: floorplan, scan flush (9 chains), reset simulation, stage
-margins, clock tree (both corners), utilization (52.78%), SLVT share (0.1%
-of 106,252 cells), the hand-off checks (LEF, views at every corner within
+margins, clock tree (both corners), utilization (52.78%), SLVT share (0.54%
+of 110,515 cells, from its log; this record first said 0.1% of 106,252), the hand-off checks (LEF, views at every corner within
 1.04 ps, insertion within 0.6 ps) and the drop pass; correlation fails.
 
 Correlation. Estimate over extraction, median (tenth, ninetieth
