@@ -17,6 +17,14 @@ iteration on the same placement), so rebuilt failed on the three models
 1.9 ps); the LEF was equal. The models and ``runs/signoff.csv`` of this
 layout were then committed (72db39e).
 
+Run 13b is the same command at commit 72db39e, from a clone beside the
+folder of the locked limits, with its build folder taken over from run 13,
+so that the content keys kept every flow stage of run 13's layout and the
+own checks, the hand-off views and sign-off ran again on it. It ended
+SIGNOFF OPEN with 27 checks passed: lock and rebuilt (4 of 4) now pass, and
+only power and ir are open ('tool:' rows). Every figure below is the same
+in both runs; ``runs/signoff.csv`` from run 13b equals run 13's.
+
 .. image:: 13_signoff.png
 
 The picture is the flow's final view of the clock nets.
@@ -60,7 +68,8 @@ Results
 ================================  ===================  ==================  ==================
 item                              limit                run 12              run 13
 ================================  ===================  ==================  ==================
-verdict                           SIGNOFF PASS         OPEN, 27 passed     FAIL, 25 passed
+verdict                           SIGNOFF PASS         OPEN, 27 passed     FAIL, 25 passed;
+                                                                           13b OPEN, 27 passed
 setup slack, sign-off             >= 0                 +43.0 ps            +54.4 ps
 hold slack, sign-off              >= 0                 +11.2 ps            +11.6 ps
 placement / tree                  +120 / +70 ps        +123.7 / +116.3     +123.7 / +116.3

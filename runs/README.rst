@@ -179,3 +179,12 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 0
      - 13,153 cells without the SRAMs
+   * - `13_signoff <13_signoff.rst>`_ (13b)
+     - 72db39e (make signoff on run 13's layout, its models committed)
+     - GDS, full sign-off, SIGNOFF OPEN (power, ir)
+     - +54.4 (sign-off, func SS)
+     - 0.0
+     - +11.6 (sign-off, FF)
+     - 0
+     - 0
+     - 13,153 cells without the SRAMs

@@ -28,7 +28,11 @@ rebuilt failed because the committed hand-off models were those of run
 12's layout, and this run's detailed route differs; power and ir are open,
 both stopped by the command on the locked SRAM power of zero; lock was not
 applicable because the clone stood outside the folder of the locked
-limits. The models of run 13's layout are committed since 72db39e.
+limits. The same command at commit 72db39e (run 13b), with run 13's
+models committed, from a checkout beside the locked limits and with run
+13's build, whose content keys kept every flow stage, ended with SIGNOFF
+OPEN and 27 checks passed: only power and ir are open. Its figures equal
+run 13's.
 
 | Target (specification) | Limit | Run 13 | State |
 |---|---|---|---|
@@ -55,12 +59,12 @@ limits. The models of run 13's layout are committed since 72db39e.
 | power at the workload | estimate 45 mW | 59.28 mW at TT (sign-off's power table) | noted |
 | static IR drop | 2% per rail | 1.03% VDD, 1.51% VSS (`make ir_drop`) | met by the own check; sign-off's check stops (tool) |
 | correlation | 95% within 10% wire, 15 ps slack | 33.2% of nets, 52.6% of endpoints | open after three attempts |
-| hand-off views | checks pass | LEF, models within 1.04 ps at every corner, insertion within 0.6 ps; rebuilt failed against run 12's models, now replaced | open in run 13 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed, failed: rebuilt, open: power, ir | open |
+| hand-off views | checks pass | LEF, models within 1.04 ps at every corner, insertion within 0.6 ps; rebuilt failed in run 13 against run 12's models, passes in run 13b | met |
+| sign-off | SIGNOFF PASS | run 13 SIGNOFF FAIL (rebuilt); run 13b SIGNOFF OPEN, 27 passed, open: power, ir | open |
 
 Every miss stands in `signoff/pending` with its figure. Sign-off's power and
 ir checks stop on the locked SRAM power of 0.0 mW, which the command does
-not accept (retried with signoff 1.6d in runs 12 and 13), so both stay open as tool
+not accept (retried with signoff 1.6d in runs 12, 13 and 13b), so both stay open as tool
 items; the project's own drop check (`scripts/ir_drop.tcl`) stands in with
 the same bump sources and sign-off's power table. Correlation of the global
 route's estimate with extraction stays open after three recorded attempts
