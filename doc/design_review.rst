@@ -352,6 +352,8 @@ a347694, recorded in runs/08_closure.rst.
        clock edge.
      - Open. Gating the twelve centroid banks with their read enables would
        save an estimated 26.7 mW (read enables are high 0.3 to 4.6% of the
-       search), but adds a gate to the SRAM clock path while insertion is
-       already over its limit, so it waits for the tree.
-     - run 08 power
+       search), but adds a gate to the SRAM clock path. It was not made for
+       release 1.0, because it changes the frozen RTL and so every stage of
+       the layout. Run 13 draws 59.28 mW, and its drop stays within 2% on
+       both rails (own check).
+     - run 08 power, run 13 power and drop

@@ -717,6 +717,15 @@ the memory that the machine must have.
      - 56 min
      -
 
+Run 13 (``make signoff`` at commit b61d6ba from an empty build, 12
+threads, nothing else on the machine until detailed routing) took 3 min for
+synthesis, 8 for global placement, 12 for the clock tree, 76 for global
+route (3.8 GB), 40 for detailed route (18.9 GB), about 40 for the ECO stage
+(20.7 GB) and 6 for the final report; the flow took 3 hours 17 minutes and
+the whole command 4 hours 23 minutes. Its global route and its clock tree
+differ from run 08's (clock on M6 and M7, four rounds of overflow
+iterations), so the two runs do not compare stage by stage.
+
 The ECO stage, run alone on 4 threads on run 07's routed database, took 93
 minutes and 22 GB, 77 minutes of it in detailed routing. With the full route
 from the guides, on 3 threads on run 10's database, it took 100 minutes and
@@ -729,32 +738,33 @@ Stage margins
 the flow's own reports: the placement repair step's metrics, the last worst
 slacks that the tree hook prints, the global route's metrics and the final
 report's. All are under the flow's constraints, with the shift enable and
-the test ports timed. Run 08 and run 10 gave these figures (ps); run 10
-meets every margin.
+the test ports timed. Run 13, the run whose layout the views come from,
+meets every margin (ps). Run 10, the first to meet them all, is given
+beside it.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Margin
-     - Run 08 setup / hold
      - Run 10 setup / hold
+     - Run 13 setup / hold
    * - detailed placement
      - +120
-     - +115.9 / not judged
      - +128.5 / not judged (ideal clocks)
+     - +123.7 / not judged (ideal clocks)
    * - clock tree
      - +70
-     - +92.4 / -7.0
      - +120.3 / +15.7
+     - +116.3 / +17.6
    * - global route
      - +35
-     - +56.6 / +19.4
      - +58.8 / +14.3
+     - +56.9 / +19.6
    * - routed and extracted
      - 0
-     - +31.9 / +6.2
      - +15.7 / +11.1
+     - +38.9 / +9.9
 
 Correlation
 -----------

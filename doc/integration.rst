@@ -32,27 +32,27 @@ spine.
      - Ports
      - Partner
      - Layers
-     - Position in run 07's abstract
+     - Position in the committed abstract (run 13)
    * - west
      - ``s_query_*``
      - feature extractor
      - M4
-     - y 79.3 to 91.8 um
+     - y 72.9 to 85.4 um
    * - west
      - ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
      - configuration bus
      - M4
-     - y 53.4 to 61.1 um
+     - y 51.2 to 58.9 um
    * - north
      - ``m_axi_rdata``
      - fabric to the descriptor memory
      - M5 and M7, alternately
-     - x 55.5 to 202.3 um, over both lane blocks
+     - x 50.3 to 197.1 um, over both lane blocks
    * - north
      - other ``m_axi_*``
      - fabric to the descriptor memory
      - M5
-     - x 204.5 to 238.0 um
+     - x 199.3 to 203.6 um, ``m_axi_rlast`` at 227.1 um
    * - east
      - ``m_result_*``
      - matcher
@@ -62,13 +62,13 @@ spine.
      - ``core_clk``
      - clock spine
      - M5
-     - x 128.94 um, the middle of the edge
+     - x 123.56 um, the middle of the edge
    * - south
      - ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[8:0]``,
        ``scan_out[8:0]``
      - reset and test control
      - M5
-     - x 12.2 to 240.4 um
+     - x 12.1 to 230.3 um
 
 The exact pin shapes are in the LEF. Within its range each group's pins
 stand 0.096 um apart (every second M4 track), and the ``m_axi_rdata`` pins
@@ -90,9 +90,11 @@ the south.
 The chip's bumps over each instance must stand at the positions given under
 Power, counted from that instance's origin. With one regular bump array over
 the chip, the two origins differ by a multiple of 50 um in each direction,
-to within the fraction of a micron that puts the pins on track. The closest
-such placements are 300 um apart side by side, which leaves 42.1 um between
-the instances, or 200 um apart one above the other, which leaves 27.2 um.
+to within the fraction of a micron that puts the pins on track. Side by
+side, origins 250 um apart leave 2.9 um between the instances, too little
+for the chip's wires to the results on one and the query and register pins
+on the other, so the closest usable placement is 300 um apart, with 52.9 um
+between them. One above the other, origins 200 um apart leave 33.7 um.
 
 Keep-out
 --------
@@ -361,13 +363,14 @@ rail, centred as below from the block's origin.
      - x = 25, 75, 125, 175, 225 and y = 25, 75, 125
      - 15
    * - VSS
-     - x = 50, 100, 150, 200, 250 and y = 50, 100, 150
-     - 15
+     - x = 50, 100, 150, 200 and y = 50, 100, 150
+     - 12
 
 Each pad lands on at least one M9 strap of its rail, which runs north and
 south. The M9 straps of VDD are centred at x = 7.36 + 10.8k um and those of
-VSS at x = 4.16 + 10.8k um. The VSS pads at x = 250 um reach 0.1 um beyond
-the east edge. The M8 straps, east and west, are pins of the abstract as
+VSS at x = 4.16 + 10.8k um. The model's next column of VSS pads, at
+x = 250 um, lies beyond the east edge of the 247.104 um outline and feeds
+nothing in the block. The M8 straps, east and west, are pins of the abstract as
 well, for a chip grid that meets them there.
 
 The block's static drop from these pads to its cells is at most 2% of the
@@ -407,7 +410,7 @@ each chain is clocked by one clock only, so none needs a lockup latch.
 
    * - Chain
      - Clock
-     - Flops (run 07)
+     - Flops (run 13)
      - Data at ``scan_out``
      - ``scan_in`` and ``scan_out`` pins
    * - 0, 1, 2, 4, 5, 6
