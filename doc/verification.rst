@@ -169,8 +169,15 @@ final netlist from three random starts and from all ones (gatesim, 24 of 24
 items), the mutants were caught at 29 of 30 and 20 of 20, and coverage was
 99.9% of lines and 99.2% of branches. The scan flush passed all nine chains
 of the final netlist. The four-state reset simulation ran on the
-synthesized netlist, as ``make reset_sim`` does, and passed; it has not been
-run on the final netlist.
+synthesized netlist, as ``make reset_sim`` does, and passed.
+
+The same simulation on the final netlist (``6_final.v`` of run 13, with its
+scan flops, clock tree and repair buffers, scan held off) passed the three
+power-up orders with no control output unknown at any of the 655 to 658
+samples. Since then ``make reset_sim_final`` runs it, and ``make signoff``
+runs it among the own checks. With the register port's acknowledge flop fed
+from its own output (the fault ``final_acknowledge_without_reset``) it
+fails, with ``reg_ack`` unknown in 535 to 564 samples.
 
 Run 08 (``make signoff`` at commit a347694) gave the same bench, gatesim,
 coverage and mutant figures on its own netlists, with the same survivor.

@@ -5,6 +5,7 @@ OPENROAD_CHECK = timeout $(OWN_CHECK_TIMEOUT) openroad -exit -no_init
 
 SCAN_FLUSH_DB ?= $(RESULTS)/3_place.odb
 RESET_NETLIST ?= $(RESULTS)/1_2_yosys.v
+RESET_FINAL_NETLIST ?= $(RESULTS)/6_final.v
 CLOCK_TREE_DB ?= $(RESULTS)/4_cts.odb
 CLOCK_TREE_SPEF ?=
 UTILIZATION_DB ?= $(RESULTS)/2_floorplan.odb
@@ -12,14 +13,17 @@ SLVT_DB ?= $(RESULTS)/6_final.odb
 CORRELATION_DB ?= $(RESULTS)/6_final.odb
 CORRELATION_SPEF ?= $(RESULTS)/6_final.spef
 
-.PHONY: own_checks scan_flush reset_sim stage_margins clock_tree utilization slvt_share correlation
-own_checks: scan_flush reset_sim stage_margins clock_tree utilization slvt_share correlation
+.PHONY: own_checks scan_flush reset_sim reset_sim_final stage_margins clock_tree utilization slvt_share correlation
+own_checks: scan_flush reset_sim reset_sim_final stage_margins clock_tree utilization slvt_share correlation
 
 scan_flush:
 	python3 scripts/scan_flush.py $(SCAN_FLUSH_DB) --work $(OWN_CHECKS)/scan_flush --timeout $(OWN_CHECK_TIMEOUT)
 
 reset_sim:
 	python3 scripts/reset_sim.py $(RESET_NETLIST) --lanes $(LANES) --work $(OWN_CHECKS)/reset_sim
+
+reset_sim_final:
+	python3 scripts/reset_sim.py $(RESET_FINAL_NETLIST) --lanes $(LANES) --work $(OWN_CHECKS)/reset_sim_final
 
 stage_margins:
 	python3 scripts/stage_margins.py --logs $(WORK_HOME)/logs/asap7/gumiho_ann/$(FLOW_VARIANT) \

@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("netlist", help="synthesized netlist")
+parser.add_argument("netlist", help="gate-level netlist")
 parser.add_argument("--lanes", default="4")
 parser.add_argument("--work", default="build/own_checks/reset_sim")
 parser.add_argument("--timeout", type=int, default=900, help="seconds for each step")

@@ -24,6 +24,14 @@ says = "RESET SIM FAIL"
 needs = ["$results/1_2_yosys.v"]
 release = true
 
+[[fault]]
+name = "final_acknowledge_without_reset"
+build = "python3 tests/cases/faults/unreset_ack.py $results/6_final.v"
+command = "make reset_sim_final RESET_FINAL_NETLIST=$results/6_final.v"
+says = "RESET SIM FAIL"
+needs = ["$results/6_final.v"]
+release = true
+
 # stage margins
 [[fault]]
 name = "tree_log_interrupted"

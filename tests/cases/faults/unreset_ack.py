@@ -7,7 +7,7 @@ import sys
 # takes the flop's own QN, so the flop never leaves its unknown start state.
 netlist = pathlib.Path(sys.argv[1])
 text = netlist.read_text()
-instance = re.compile(r"^\s*DFF\w+ \\u_register_bridge\.ack_q\$\S* +\((.*?)\);$", re.M | re.S)
+instance = re.compile(r"^\s*S?DF\w+ \\u_register_bridge\.ack_q\$\S* +\((.*?)\);$", re.M | re.S)
 match = instance.search(text)
 if match is None:
     sys.exit(f"unreset_ack: no ack_q flop in {netlist}")

@@ -51,7 +51,7 @@ run 13's.
 | slew and capacitance | Liberty and sign-off limits | passes at every corner | met |
 | SLVT share | at most 32% | 0.54% | met |
 | scan chains flushed | every chain | 9 of 9 on the final netlist | met |
-| four-state reset simulation | no unknown control output | pass | met |
+| four-state reset simulation | no unknown control output | pass on the synthesized and the final netlist | met |
 | router violations | none | none | met |
 | DRC and LVS | kit decks | pass | met |
 | equivalence, final to synthesized | proved | proved | met |
@@ -133,7 +133,7 @@ GDS). Other targets: `make
 check-floorplan`, `make trial-synth` (3, 4 and 6 lanes), `make bump-sources`
 (IR sources from the bump model), `make layer-rc` (per-layer R and C from
 extraction of the routed block), and the project's own checks `make
-scan_flush`, `reset_sim`, `stage_margins`, `clock_tree`, `utilization`,
+scan_flush`, `reset_sim` (synthesized netlist), `reset_sim_final` (final netlist), `stage_margins`, `clock_tree`, `utilization`,
 `slvt_share`, `correlation` and `ir_drop`. Everything is built under
 `build/`. `NUM_CORES` sets the thread count (default 8).
 
