@@ -59,7 +59,7 @@ correlation:
 # static IR drop on the final database, at the power of sign-off's power check
 # on the same layout, so it runs after signoff and is not in own_checks
 IR_DB ?= $(RESULTS)/6_final.odb
-IR_POWER ?= $(BUILD)/signoff_full/power/instances.tsv
+IR_POWER ?= $(BUILD)/ir_power/instances.tsv
 IR_BUMPS ?= signoff/gumiho_ann.bumps.toml
 OWN_CHECKS_AFTER_SIGNOFF := ir_drop
 

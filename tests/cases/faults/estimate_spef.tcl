@@ -22,3 +22,4 @@ close $hook
 global_route
 file mkdir [file dirname $::env(ESTIMATE_SPEF)]
 estimate_parasitics -global_routing -spef_file $::env(ESTIMATE_SPEF)
+puts [exec python3 [file join [file dirname [info script]] complete_spef.py] $::env(ESTIMATE_SPEF)]
