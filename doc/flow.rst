@@ -866,3 +866,13 @@ check's own estimate written as a SPEF with every resistance scaled by 1.3,
 read back as the extraction) gave a median of 0.78 on run 10's database,
 the same as the real extraction then, which is where the scale of 1.3 came
 from. The target stays open after these three attempts.
+
+The release run of run 13's layout showed that OpenROAD's
+``estimate_parasitics -spef_file`` leaves out the capacitance of the pin
+access nodes, 7.9% of the estimated wire capacitance, while each net's
+total in the file includes it. The fault's input, and so the scale of 1.3
+taken from it, lacked that capacitance. Since commit 4b252d3 the fault
+puts it back (tests/cases/faults/complete_spef.py), and the estimate read
+back then agrees with its own session at 100% of the nets and endpoints.
+The check itself times the estimate in its own session and is not
+affected.

@@ -188,3 +188,30 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 0
      - 13,153 cells without the SRAMs
+   * - `14_release <14_release.rst>`_ (first release run)
+     - 214be0b (signoff --release on run 13's layout)
+     - full sign-off at release, SIGNOFF FAIL (power, ir; faults 10 of 13)
+     - +54.4 (sign-off, func SS)
+     - 0.0
+     - +11.6 (sign-off, FF)
+     - 0
+     - 0
+     - 13,153 cells without the SRAMs
+   * - `14_release <14_release.rst>`_ (13c)
+     - 4b252d3 (make signoff on run 13's layout)
+     - GDS, full sign-off, SIGNOFF OPEN (power, ir)
+     - +54.4 (sign-off, func SS)
+     - 0.0
+     - +11.6 (sign-off, FF)
+     - 0
+     - 0
+     - 13,153 cells without the SRAMs
+   * - `14_release <14_release.rst>`_ (release 1.0)
+     - 4b252d3 (signoff --release on run 13's layout)
+     - full sign-off at release, SIGNOFF FAIL (power, ir), faults 14 of 14
+     - +54.4 (sign-off, func SS)
+     - 0.0
+     - +11.6 (sign-off, FF)
+     - 0
+     - 0
+     - 13,153 cells without the SRAMs

@@ -20,21 +20,20 @@ four centroid bank columns, with the bucket table in the north-east corner.
 The RTL was frozen at commit dcdb5a4; since commit 17d6a4e the branch
 heap's and k-best list's entries are declared as packed arrays, with the
 same function, so that synthesis keeps the RTL's register names. The block
-is not signed off. The figures below come from run 13, `make signoff
-SIGNOFF_RECORD=--record NUM_CORES=12` at commit b61d6ba from an empty
-build, so that the command built every flow stage itself
-(runs/13_signoff.rst). It ended with SIGNOFF FAIL and 25 checks passed:
-rebuilt failed because the committed hand-off models were those of run
-12's layout, and this run's detailed route differs; power and ir are open,
-both stopped by the command on the locked SRAM power of zero; lock was not
-applicable because the clone stood outside the folder of the locked
-limits. The same command at commit 72db39e (run 13b), with run 13's
-models committed, from a checkout beside the locked limits and with run
-13's build, whose content keys kept every flow stage, ended with SIGNOFF
-OPEN and 27 checks passed: only power and ir are open. Its figures equal
-run 13's.
+is not signed off. Release 1.0 is made from the layout of run 13, `make
+signoff SIGNOFF_RECORD=--record NUM_CORES=12` at commit b61d6ba from an
+empty build, so that the command built every flow stage itself
+(runs/13_signoff.rst); doc/release_notes.rst describes it. The figures
+below come from that layout. The same command at commit 4b252d3 (run 13c),
+from a checkout beside the locked limits with run 13's build, whose
+content keys kept every flow stage, ended with SIGNOFF OPEN and 27 checks
+passed: only power and ir are open. The release run, `signoff run
+signoff/gumiho_ann.toml --release` at commit 4b252d3, ended with SIGNOFF
+FAIL and 29 checks passed, all 14 planted faults caught, and only power
+and ir failed, because the release bars count no pending item
+(runs/14_release.rst).
 
-| Target (specification) | Limit | Run 13 | State |
+| Target (specification) | Limit | Run 13 layout (runs 13c and release at 4b252d3) | State |
 |---|---|---|---|
 | workload cycles per query | at most 1,176 | 1,164 | met |
 | testbench runs | all pass | 16 of 16 on the RTL; gatesim 24 of 24 on both netlists | met |
@@ -59,13 +58,14 @@ run 13's.
 | power at the workload | estimate 45 mW | 59.28 mW at TT (sign-off's power table) | noted |
 | static IR drop | 2% per rail | 1.03% VDD, 1.51% VSS (`make ir_drop`) | met by the own check; sign-off's check stops (tool) |
 | correlation | 95% within 10% wire, 15 ps slack | 33.2% of nets, 52.6% of endpoints | open after three attempts |
-| hand-off views | checks pass | LEF, models within 1.04 ps at every corner, insertion within 0.6 ps; rebuilt failed in run 13 against run 12's models, passes in run 13b | met |
-| sign-off | SIGNOFF PASS | run 13 SIGNOFF FAIL (rebuilt); run 13b SIGNOFF OPEN, 27 passed, open: power, ir | open |
+| hand-off views | checks pass | LEF, models within 1.04 ps at every corner, insertion within 0.6 ps; rebuilt 4 of 4 in runs 13b and 13c and the release run | met |
+| sign-off | SIGNOFF PASS | run 13c SIGNOFF OPEN, 27 passed, open: power, ir; release run SIGNOFF FAIL, 29 passed, failed: power, ir | open |
+| own checks' faults at release | every fault caught | 14 of 14 | met |
 
 Every miss stands in `signoff/pending` with its figure. Sign-off's power and
 ir checks stop on the locked SRAM power of 0.0 mW, which the command does
-not accept (retried with signoff 1.6d in runs 12, 13 and 13b), so both stay open as tool
-items; the project's own drop check (`scripts/ir_drop.tcl`) stands in with
+not accept (retried with signoff 1.6d in runs 12 to 13c and both release
+runs), so both stay open as tool items; the project's own drop check (`scripts/ir_drop.tcl`) stands in with
 the same bump sources and sign-off's power table. Correlation of the global
 route's estimate with extraction stays open after three recorded attempts
 (runs 07, 10 and 12; run 13 repeats run 12's method): scaling the fitted
@@ -73,8 +73,8 @@ layer resistance by 1.3 brought the median to 0.91, but single nets still
 spread widely about it. The
 per-layer R and C in `flow/layer_rc.tcl` are fitted to the extraction of
 run 10, with a term for each via layer and signal resistance at 1.3 times
-the fit. Release 1.0 is not made, because power, ir and correlation are
-open.
+the fit. Release 1.0 goes out from run 13's layout with power, ir and
+correlation open, each with its figure and reason in the release notes.
 
 ## Layout of the repository
 
@@ -88,7 +88,7 @@ open.
 | `flow/` | technology set-up, flow settings and hook scripts |
 | `scripts/` | the project's own checks and the bump source generator |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration and flow notes, verification, design review, release notes |
 | `runs/` | run records and the table of runs |
 
 ## Tools
