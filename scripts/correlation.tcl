@@ -22,10 +22,11 @@ set ::clock_tree_built 1
 read_sdc $::env(CORRELATION_SDC)
 set_propagated_clock [all_clocks]
 
-# routed length from the wire's segments; dbWire's own length counts more
-# than the wire, and put nearly every net over 20 um
+# routed length from the wire's segments, and its vias; dbWire's own length
+# counts more than the wire, and put nearly every net over 20 um
 proc routed_length {wire} {
   set length 0
+  set vias 0
   set paths [odb::dbWirePathItr]
   $paths begin $wire
   set path [odb::dbWirePath]
@@ -33,11 +34,15 @@ proc routed_length {wire} {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $shape]} {
       set box [odb::dbWirePathShape_shape_get $shape]
+      if {[$box isVia]} {
+        incr vias
+        continue
+      }
       if {![$box isSegment]} continue
       incr length [expr {max([$box getDX], [$box getDY]) - min([$box getDX], [$box getDY])}]
     }
   }
-  return $length
+  return [list $length $vias]
 }
 
 # signal nets over 20 um of routed wire, with their driver and sinks
@@ -45,7 +50,8 @@ set long_nets {}
 foreach net [get_nets *] {
   set db_net [sta::sta_to_db_net $net]
   if {[$db_net getSigType] ne "SIGNAL" || [$db_net getWire] eq "NULL"} continue
-  if {[routed_length [$db_net getWire]] < 20 * $dbu} continue
+  lassign [routed_length [$db_net getWire]] length vias
+  if {$length < 20 * $dbu} continue
   set driver ""
   set sinks {}
   foreach pin [get_pins -quiet -of_objects $net] {
@@ -56,7 +62,7 @@ foreach net [get_nets *] {
     }
   }
   if {$driver ne "" && [llength $sinks]} {
-    lappend long_nets [list [get_full_name $net] $driver $sinks]
+    lappend long_nets [list [get_full_name $net] $driver $sinks [expr {double($vias) * $dbu / $length}]]
   }
 }
 
@@ -81,6 +87,15 @@ proc wire_delays {long_nets} {
     dict set delays $name $delay
   }
   return $delays
+}
+
+proc wire_caps {long_nets} {
+  set caps {}
+  foreach entry $long_nets {
+    set name [lindex $entry 0]
+    dict set caps $name [[get_nets $name] wire_capacitance [sta::cmd_scene] max]
+  }
+  return $caps
 }
 
 proc endpoint_slacks {} {
@@ -109,11 +124,13 @@ close $hook
 global_route
 estimate_parasitics -global_routing
 set estimated_delays [wire_delays $long_nets]
+set estimated_caps [wire_caps $long_nets]
 set estimated_slacks [endpoint_slacks]
 
 # extraction
 read_spef $::env(CORRELATION_SPEF)
 set extracted_delays [wire_delays $long_nets]
+set extracted_caps [wire_caps $long_nets]
 set extracted_slacks [endpoint_slacks]
 
 # wire delay within 10%
@@ -132,9 +149,10 @@ if {$compared == 0} {
 set net_share [expr {100.0 * $close / $compared}]
 
 # The spread by class: the layer that carries most of each net's global
-# route, and the two net sets that the specification names as a risk, the
-# SRAM outputs to the lanes and the leaf bus from the leaf registers. These
-# lines inform; the verdict rests on the shares above and below.
+# route, the two net sets that the specification names as a risk, the
+# SRAM outputs to the lanes and the leaf bus from the leaf registers, and
+# the two parts of the wire delay. These lines inform; the verdict rests on
+# the shares above and below.
 proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
@@ -145,11 +163,29 @@ proc percentile {values share} {
 }
 set classes [dict create]
 foreach entry $long_nets {
-  lassign $entry name driver sinks
+  lassign $entry name driver sinks via_density
   if {![dict exists $extracted_delays $name] || ![dict exists $estimated_delays $name]} continue
   set extracted [dict get $extracted_delays $name]
   if {$extracted <= 0} continue
   set ratio [expr {[dict get $estimated_delays $name] / $extracted}]
+
+  # Wire capacitance alone, and delay over capacitance by the routed wire's
+  # vias, which the global route does not know
+  set extracted_cap [dict get $extracted_caps $name]
+  if {$extracted_cap > 0} {
+    set cap_ratio [expr {[dict get $estimated_caps $name] / $extracted_cap}]
+    dict lappend classes "wire capacitance of all nets" $cap_ratio
+    if {$via_density < 0.5} {
+      set density "under 0.5"
+    } elseif {$via_density < 1.0} {
+      set density "0.5 to 1"
+    } elseif {$via_density < 2.0} {
+      set density "1 to 2"
+    } else {
+      set density "2 or more"
+    }
+    dict lappend classes "delay over capacitance, $density vias per um" [expr {$ratio / $cap_ratio}]
+  }
   set lengths [dict create]
   foreach guide [[sta::sta_to_db_net [get_nets $name]] getGuides] {
     set box [$guide getBox]
