@@ -867,6 +867,46 @@ read back as the extraction) gave a median of 0.78 on run 10's database,
 the same as the real extraction then, which is where the scale of 1.3 came
 from. The target stays open after these three attempts.
 
+The check also splits the wire delay into its two parts. On run 13's
+layout (``make correlation`` at commit 3b8f7ea, with the same verdict
+figures) the estimated wire capacitance of single nets is within
+10% of extraction for 51.6% of them (median 1.00, tenth percentile 0.84,
+ninetieth 1.32), so the global route's tree already misses the detailed
+route's length on half the nets. The delay per capacitance, which stands
+for the resistance, follows the vias of the routed wire, which the global
+route does not see:
+
+.. list-table:: Delay over capacitance, estimate over extraction, run 13
+   :header-rows: 1
+
+   * - Vias per um of routed wire
+     - Nets
+     - Median (p10, p90)
+     - Within 10%
+   * - under 0.5
+     - 3,660
+     - 1.00 (0.88, 1.13)
+     - 70.0%
+   * - 0.5 to 1
+     - 1,603
+     - 0.96 (0.84, 1.09)
+     - 67.3%
+   * - 1 to 2
+     - 1,410
+     - 0.84 (0.72, 1.00)
+     - 28.6%
+   * - 2 or more
+     - 1,202
+     - 0.68 (0.45, 0.83)
+     - 4.1%
+
+In a one-off dump of the same nets, kept outside the repository, the nets
+at 2 or more vias per um had a median fanout of 21, against 2 under 0.5
+vias per um: each pin's access stack adds vias to a short wire. These two parts are the cause of the spread: the layer values
+set the median and cannot narrow either part, so a per-layer fit cannot
+reach 95% of nets within 10%. A closer estimate would need the detailed
+router's pin access and path, which global routing does not have.
+
 The release run of run 13's layout showed that OpenROAD's
 ``estimate_parasitics -spef_file`` leaves out the capacitance of the pin
 access nodes, 7.9% of the estimated wire capacitance, while each net's

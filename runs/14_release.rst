@@ -91,3 +91,18 @@ rebuilt                       4 of 4              4 of 4
 Not run again: the flow stages, whose inputs did not change since run 13.
 The power check was also retried alone on run 13's layout at the start
 (``--only power``), with the same stop.
+
+Correlation on the release layout
+---------------------------------
+
+``make correlation`` at commit 3b8f7ea on run 13's layout gave the same
+verdict figures (33.2% of nets, 52.6% of endpoints) and the two parts of
+the spread::
+
+    correlation: wire capacitance of all nets, 7875 nets, 51.6% within 10%, estimate over extraction median 1.00 (tenth percentile 0.84, ninetieth 1.32)
+    correlation: delay over capacitance, under 0.5 vias per um, 3660 nets, 70.0% within 10%, estimate over extraction median 1.00 (tenth percentile 0.88, ninetieth 1.13)
+    correlation: delay over capacitance, 2 or more vias per um, 1202 nets, 4.1% within 10%, estimate over extraction median 0.68 (tenth percentile 0.45, ninetieth 0.83)
+
+Both parts come from the detailed route, and a per-layer fit moves only
+their medians. The target stays open with this cause (doc/flow.rst,
+section Correlation).

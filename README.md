@@ -70,7 +70,10 @@ the same bump sources and sign-off's power table. Correlation of the global
 route's estimate with extraction stays open after three recorded attempts
 (runs 07, 10 and 12; run 13 repeats run 12's method): scaling the fitted
 layer resistance by 1.3 brought the median to 0.91, but single nets still
-spread widely about it. The
+spread widely about it. The spread comes from the detailed route: the
+estimate's wire capacitance is within 10% for only half the nets, and its
+delay per capacitance is 0.68 of extraction on nets with 2 or more vias per
+um of routed wire (doc/flow.rst, section Correlation). The
 per-layer R and C in `flow/layer_rc.tcl` are fitted to the extraction of
 run 10, with a term for each via layer and signal resistance at 1.3 times
 the fit. Release 1.0 goes out from run 13's layout with power, ir and
