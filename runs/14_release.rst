@@ -75,7 +75,7 @@ Every planted fault, the new one on the final netlist among them, was
 caught, and each clean copy passed. Only power and ir fail, both on the
 locked SRAM power of 0.0 mW that signoff 1.6d refuses. The release bars
 need nothing open, so release 1.0 is not signed off. It is recorded with
-its open items in doc/release_notes.rst.
+its open items in the release notes.
 
 ============================  ==================  ==================
 item                          first release run   release run
@@ -104,5 +104,5 @@ the spread::
     correlation: delay over capacitance, 2 or more vias per um, 1202 nets, 4.1% within 10%, estimate over extraction median 0.68 (tenth percentile 0.45, ninetieth 0.83)
 
 Both parts come from the detailed route, and a per-layer fit moves only
-their medians. The target stays open with this cause (doc/flow.rst,
+their medians. The target stays open with this cause (flow notes,
 section Correlation).

@@ -23,7 +23,7 @@ same function, so that synthesis keeps the RTL's register names. The block
 is not signed off. Release 1.0 is made from the layout of run 13, `make
 signoff SIGNOFF_RECORD=--record NUM_CORES=12` at commit b61d6ba from an
 empty build, so that the command built every flow stage itself
-(runs/13_signoff.rst); doc/release_notes.rst describes it. The figures
+(runs/13_signoff.rst); the release notes describe it. The figures
 below come from that layout. The same command at commit 4b252d3 (run 13c),
 from a checkout beside the locked limits with run 13's build, whose
 content keys kept every flow stage, ended with SIGNOFF OPEN and 27 checks
@@ -73,7 +73,7 @@ layer resistance by 1.3 brought the median to 0.91, but single nets still
 spread widely about it. The spread comes from the detailed route: the
 estimate's wire capacitance is within 10% for only half the nets, and its
 delay per capacitance is 0.68 of extraction on nets with 2 or more vias per
-um of routed wire (doc/flow.rst, section Correlation). The
+um of routed wire (flow notes, section Correlation). The
 per-layer R and C in `flow/layer_rc.tcl` are fitted to the extraction of
 run 10, with a term for each via layer and signal resistance at 1.3 times
 the fit. Release 1.0 goes out from run 13's layout with power, ir and
