@@ -149,6 +149,12 @@ layer-rc: $(STAMPS)/route.done
 	ROUTED_DB=$(RESULTS)/5_route.odb LAYER_RC_OUTPUT=flow/layer_rc.tcl \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/extract_layer_rc.tcl
 
+# detours and vias of the SRAM output and leaf bus nets on a routed layout
+RISK_NETS_DB ?= $(RESULTS)/6_final.odb
+.PHONY: risk-nets
+risk-nets:
+	RISK_NETS_DB=$(RISK_NETS_DB) openroad -exit -no_init -threads 1 scripts/risk_nets.tcl
+
 # IR sources from the bump model over the power grid of the floorplan. The
 # file is committed; make signoff writes it again from the final database
 # and stops when the committed one differs.

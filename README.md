@@ -145,7 +145,8 @@ guides; `final` takes it unless `ECO=0`) and `final` (fill, extraction and
 GDS). Other targets: `make
 check-floorplan`, `make trial-synth` (3, 4 and 6 lanes), `make bump-sources`
 (IR sources from the bump model), `make layer-rc` (per-layer R and C from
-extraction of the routed block), and the project's own checks `make
+extraction of the routed block), `make risk-nets` (detours and vias of the
+SRAM output and leaf bus nets on the final layout), and the project's own checks `make
 scan_flush`, `reset_sim` (synthesized netlist), `reset_sim_final` (final netlist), `stage_margins`, `clock_tree`, `utilization`,
 `slvt_share`, `correlation` and `clock_slew`. Everything is built under
 `build/`. `NUM_CORES` sets the thread count (default 8).
