@@ -394,9 +394,11 @@ in the last column; a case whose run is still to come says so.
      - The global-route stage's live pin access is redone in parallel for
        the cells that repair touches, and two reruns split there. The stage
        now runs on one thread, and two clean builds of commit 69fa854 gave
-       the same databases through global route. Detailed route and the ECO
-       are still to be compared.
-     - runs/repeatable_build.rst, runs/16_two_builds.rst
+       the same databases through global route. Run 17 and run 17b, the
+       second from an empty build, then routed the same block: their
+       extracted routed layouts before the ECO are the same.
+     - runs/repeatable_build.rst, runs/16_two_builds.rst,
+       runs/17_signoff.rst
    * - G1
      - serious
      - Sign-off's power and ir checks stopped on the locked SRAM power of
@@ -415,9 +417,9 @@ in the last column; a case whose run is still to come says so.
        in ``make signoff``. The tree stage adds a ``cfg_clk`` root buffer,
        builds one level more and sizes leaves to 60 ps: 58.8 ps at most at
        SS from run 13's placement, with setup +56.0 ps and hold +19.5 ps
-       after global route.
-     - ``make clock_slew`` with fault ``weak_clock_buffer``; routed
-       layout to come
+       after global route, and 65.4 ps at most on run 17's final layout.
+     - ``make clock_slew`` with fault ``weak_clock_buffer``;
+       runs/17_signoff.rst
    * - G3
      - serious
      - Both modes cut hold between the clocks, but in shift mode the
@@ -425,8 +427,9 @@ in the last column; a case whose run is still to come says so.
        endpoints miss it (-78.3 ps at FF).
      - The shift constraints time hold between the clocks, and the flow
        constraints leave it timed, so that the tree stage repairs it.
-       Functional mode keeps both exceptions.
-     - runs/15_power_shift_hold.rst; sign-off timing of the next build
+       Functional mode keeps both exceptions. Run 17 meets it, +25.3 ps at
+       FF at worst.
+     - runs/15_power_shift_hold.rst, runs/17_signoff.rst
    * - G4
      - serious
      - The lane channels kept the plan's 32 um for a pair of lanes, sized
@@ -438,8 +441,10 @@ in the last column; a case whose run is still to come says so.
        iterations against 147, with 1.8% less wire and setup at +64.1 ps
        against +56.9. The floorplan check measures each lane's register
        spread against its channel and 8 um either side. No floorplan tried
-       meets that bound, which stays open.
-     - runs/lane_channels.rst; fault ``lane_registers_moved``
+       meets that bound, which stays open. On run 17's routed layout the
+       SRAM output nets are 6% shorter than in run 13, with no detour.
+     - runs/lane_channels.rst, runs/17_signoff.rst (``make
+       risk-nets``); fault ``lane_registers_moved``
    * - G5
      - moderate
      - The three correlation attempts differed only in the scale of the
@@ -448,8 +453,10 @@ in the last column; a case whose run is still to come says so.
      - The layer values are fitted to the estimate's own wire delay and
        endpoint slack. Cut-count and pin-access terms were tried. The
        estimator takes per-layer R and C and one cut resistance only, and
-       95% stays out of reach (35.3% and 59.9% on run 13's layout).
-     - runs/correlation_terms.rst
+       95% stays out of reach (35.3% and 59.9% on run 13's layout). On run
+       17's layout, the first built with these values, they give 24.8%
+       and 26.7%, and run 13's values 23.7% and 28.6%.
+     - runs/correlation_terms.rst, runs/17_signoff.rst
    * - G6
      - minor
      - The README gave the size limit as about 51,000 cells with a ceiling

@@ -1,6 +1,75 @@
 Gumiho-ANN release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the layout of run 17, ``make signoff SIGNOFF_RECORD=--record
+NUM_CORES=6`` at commit 5642007 (runs/17_signoff.rst). The RTL is that of
+release 1.0. The flow changed:
+
+- The limits take 1.5 mW for each active SRAM, so sign-off's power and ir
+  checks judge the drop, and the project's own drop check is gone.
+- Shift mode times hold between ``core_clk`` and ``cfg_clk``, which the
+  tester drives in phase, and the flow repairs it. Functional mode keeps
+  both exceptions.
+- The ``cfg_clk`` tree has a root buffer, the ``core_clk`` tree one level
+  more, and leaves are sized to 60 ps, so that every tree pin meets the
+  70 ps clock slew limit. ``make clock_slew`` measures it at each corner
+  and mode on the final layout.
+- Each lane has a 20 um channel of its own beside its bank column.
+- The per-layer R and C are fitted to the estimate's wire delay and
+  endpoint slack on run 13's extraction, in place of the 1.3 scale.
+- The global-route stage runs on one thread, so that a clean build repeats
+  (runs/repeatable_build.rst).
+
+Run 17 kept the stages through global route of run 16's first build of
+commit 69fa854, whose flow inputs are those of commit 5642007. Two clean
+builds had repeated them byte for byte (runs/16_two_builds.rst). The
+detailed route then took the same path as both of those builds' first
+three iterations. In run 17 every sign-off check passed but ``rebuilt``,
+which compared release 1.0's views. Run 17's LEF and models were committed
+at commit 8699004.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Release 1.1
+   * - sign-off setup and hold slack, both modes, every corner
+     - 0 ps
+     - +45.7 ps and +11.5 ps
+   * - stage margins, placement, tree, global route, routed
+     - +120, +70, +35, 0 ps
+     - +125.6, +115.8, +55.5, +18.5 ps
+   * - ``core_clk`` insertion and skew, slow corner
+     - 350 ps and 80 ps
+     - 256.6 to 332.4 ps, 75.7 ps
+   * - ``core_clk`` insertion and skew, fast corner
+     - 350 ps and 80 ps
+     - 170.2 to 213.9 ps, 43.7 ps
+   * - clock slew at every tree pin, slow corner
+     - 70 ps
+     - 65.4 ps
+   * - power at the workload, typical corner
+     - 45 mW planned
+     - 78.78 mW with 1.5 mW for each SRAM, 50.94 mW in the SRAMs
+   * - static drop
+     - 2% a rail
+     - 1.46% VDD, 1.78% VSS
+   * - SLVT share
+     - 32%
+     - 0.42%
+   * - hand-off models against the layout's timing
+     - 1% or 2 ps
+     - within 1.17 ps; insertion within 0.7 ps
+
+Two own checks fail and stand in ``signoff/pending``. Correlation reads
+24.8% of nets and 26.7% of endpoints on run 17's layout, lower than the
+35.3% and 59.9% on run 13's, to which the layer values were fitted. The
+lane register spread is wider than each lane's channel on every lane.
+
 Release 1.0
 -----------
 
@@ -29,7 +98,8 @@ redoes in parallel gave run 12's or run 13's guides on one clock net in
 runs from the same tree (runs/repeatable_build.rst). A rebuild that takes
 run 12's path fails ``rebuilt`` on the committed models. The views of
 release 1.0 are those of run 13, and the commits above rebuild them only
-when the stage takes run 13's path.
+when the stage takes run 13's path. They stand in ``views/`` up to commit
+5642007, and later commits hold release 1.1's.
 
 Deliverables
 ------------

@@ -260,3 +260,12 @@ reports at the last stage reached. A record of each run is beside this file.
      - 2 on M6
      - 
      - 
+   * - `17_signoff <17_signoff.rst>`_
+     - 5642007 (make signoff, stages through global route from run 16)
+     - GDS, full sign-off, SIGNOFF FAIL (rebuilt: release 1.0's views)
+     - +45.7 (sign-off, func SS)
+     - 0.0
+     - +11.5 (sign-off, FF)
+     - 0
+     - 0
+     - 13,189 cells without the SRAMs
