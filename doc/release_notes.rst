@@ -29,7 +29,10 @@ builds had repeated them byte for byte (runs/16_two_builds.rst). The
 detailed route then took the same path as both of those builds' first
 three iterations. In run 17 every sign-off check passed but ``rebuilt``,
 which compared release 1.0's views. Run 17's LEF and models were committed
-at commit 8699004.
+at commit 8699004. The release run, ``signoff run signoff/gumiho_ann.toml
+--release`` at that commit on run 17's layout, ended SIGNOFF PASS with 31
+checks passed, ``rebuilt`` 4 of 4 and every planted fault caught (14 of
+14).
 
 .. list-table::
    :header-rows: 1

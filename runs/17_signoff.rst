@@ -176,6 +176,21 @@ while its wire capacitance has a median of 1.01. With run 13's values (the
 1.3 scale) the same check on run 17's layout gave 23.7% and 28.6%, so
 neither set carries over to a new placement. The row stays pending.
 
+Release run
+-----------
+
+At commit 8699004, with run 17's views and figures committed, ``signoff run
+signoff/gumiho_ann.toml --release -j 8`` on run 17's layout took 48
+minutes::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  faults       14 of 14 items passed, 854 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gumiho_ann: 31 passed; not applicable: frozen, antenna, levels
+
+Every planted fault of the own checks was caught, ``lane_registers_moved``
+and ``weak_clock_buffer`` among them.
+
 Run 17b: the same command from an empty build
 -----------------------------------------------
 
@@ -193,5 +208,5 @@ Not met or not run
 
 - ``rebuilt`` failed in run 17 itself, against run 13's views.
 - Correlation and the lane register spread fail, and are pending.
-- The release run plants the faults of the own checks. Its result is
-  given below.
+- The fault ``weak_clock_buffer`` still weakens a ``cfg_clk`` buffer
+  only, although ``core_clk`` now meets the limit too.

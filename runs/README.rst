@@ -269,3 +269,12 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 0
      - 13,189 cells without the SRAMs
+   * - `17_signoff <17_signoff.rst>`_ (release run)
+     - 8699004 (signoff --release on run 17's layout, its views committed)
+     - SIGNOFF PASS, 31 passed, faults 14 of 14
+     - +45.7 (sign-off, func SS)
+     - 0.0
+     - +11.5 (sign-off, FF)
+     - 0
+     - 0
+     - 13,189 cells without the SRAMs

@@ -20,7 +20,8 @@ four centroid bank columns, with the bucket table in the north-east corner.
 The RTL was frozen at commit dcdb5a4; since commit 17d6a4e the branch
 heap's and k-best list's entries are declared as packed arrays, with the
 same function, so that synthesis keeps the RTL's register names. The block
-is not signed off.
+passes sign-off at release 1.1, but two targets that own checks measure
+are not met: correlation and the lane register spread.
 
 Release 1.0 is made from the layout of run 13, `make signoff
 SIGNOFF_RECORD=--record NUM_CORES=12` at commit b61d6ba from an empty build
@@ -42,7 +43,11 @@ on one thread. Run 17 kept the stages through global route of run 16's
 first build, which two clean builds had repeated byte for byte
 (runs/16_two_builds.rst). Every sign-off check passed in it but `rebuilt`,
 which still compared release 1.0's views. Its views were committed at
-8699004. The table gives run 17's figures unless another run is named.
+8699004, and the release run at that commit, `signoff run
+signoff/gumiho_ann.toml --release` on run 17's layout, ended SIGNOFF PASS
+with 31 checks passed and every planted fault caught. Two own checks still
+fail, correlation and the lane register spread. The table gives run 17's
+figures unless another run is named.
 
 | Target (specification) | Limit | Figure, with its run | State |
 |---|---|---|---|
@@ -73,8 +78,8 @@ which still compared release 1.0's views. Its views were committed at
 | static IR drop | 2% per rail | 1.46% VDD, 1.78% VSS (run 17) | met |
 | correlation | 95% within 10% wire, 15 ps slack | 24.8% of nets, 26.7% of endpoints (run 17); 35.3% and 59.9% on run 13's layout, to which the layer values were fitted | open after the recorded attempts |
 | hand-off views | checks pass | LEF, models within 1.17 ps at every corner, insertion within 0.7 ps (run 17); rebuilt 4 of 4 in the release run | met |
-| sign-off | SIGNOFF PASS | run 17: 28 passed, failed: rebuilt (release 1.0's views, since committed) | see the release run |
-| own checks' faults at release | every fault caught | release run pending | not run yet |
+| sign-off | SIGNOFF PASS | release run at 8699004 on run 17's layout: SIGNOFF PASS, 31 passed; run 17 itself: 28 passed, failed: rebuilt (release 1.0's views, since committed) | met |
+| own checks' faults at release | every fault caught | 14 of 14 (release run at 8699004) | met |
 
 Every miss stands in `signoff/pending` with its figure. Correlation of the
 global route's estimate with extraction stays open after the recorded
