@@ -758,6 +758,13 @@ the whole command 4 hours 23 minutes. Its global route and its clock tree
 differ from run 08's (clock on M6 and M7, four rounds of overflow
 iterations), so the two runs do not compare stage by stage.
 
+Run 17 (``make signoff`` at commit 5642007 on 6 threads, with the stages
+through global route kept from run 16) took 64 min for detailed route
+(17.1 GB), 71 for the ECO stage (19.5 GB) and 6 for the final report, and
+from detailed route on the command took 3 hours 38 minutes. In run 16 the
+global-route stage, on one thread, took 86 minutes, and synthesis to global
+route about two hours.
+
 The ECO stage, run alone on 4 threads on run 07's routed database, took 93
 minutes and 22 GB, 77 minutes of it in detailed routing. With the full route
 from the guides, on 3 threads on run 10's database, it took 100 minutes and
@@ -770,33 +777,33 @@ Stage margins
 the flow's own reports: the placement repair step's metrics, the last worst
 slacks that the tree hook prints, the global route's metrics and the final
 report's. All are under the flow's constraints, with the shift enable and
-the test ports timed. Run 13, the run whose layout the views come from,
-meets every margin (ps). Run 10, the first to meet them all, is given
-beside it.
+the test ports timed. Run 17, the run whose layout the views come from,
+meets every margin (ps). Run 13, release 1.0's layout, is given beside
+it.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Margin
-     - Run 10 setup / hold
      - Run 13 setup / hold
+     - Run 17 setup / hold
    * - detailed placement
      - +120
-     - +128.5 / not judged (ideal clocks)
      - +123.7 / not judged (ideal clocks)
+     - +125.6 / not judged (ideal clocks)
    * - clock tree
      - +70
-     - +120.3 / +15.7
      - +116.3 / +17.6
+     - +115.8 / +16.8
    * - global route
      - +35
-     - +58.8 / +14.3
      - +56.9 / +19.6
+     - +55.5 / +18.9
    * - routed and extracted
      - 0
-     - +15.7 / +11.1
      - +38.9 / +9.9
+     - +18.5 / +10.4
 
 Correlation
 -----------
@@ -850,6 +857,16 @@ bus. The attempts are recorded against 95% of nets and 95% of endpoints:
      - 35.4% of 7,885
      - 57.5%
      - 0.93 (0.72, 1.23)
+   * - 17
+     - as above, the first layout built with them (own lane channels)
+     - 24.8% of 7,852
+     - 26.7%
+     - 0.84 (0.60, 1.17)
+   * - 17, estimate only
+     - as runs 12 and 13, signal resistance times 1.3
+     - 23.7% of 7,852
+     - 28.6%
+     - 0.84 (0.59, 1.19)
 
 By class in run 12 (runs/12_signoff.rst), median (tenth, ninetieth
 percentile) and the share within 10%; run 10's median in brackets:

@@ -32,7 +32,7 @@ spine.
      - Ports
      - Partner
      - Layers
-     - Position in the committed abstract (run 13)
+     - Position in the committed abstract (run 17)
    * - west
      - ``s_query_*``
      - feature extractor
@@ -47,12 +47,12 @@ spine.
      - ``m_axi_rdata``
      - fabric to the descriptor memory
      - M5 and M7, alternately
-     - x 50.3 to 197.1 um, over both lane blocks
+     - x 42.1 to 204.9 um, over the four bank columns
    * - north
      - other ``m_axi_*``
      - fabric to the descriptor memory
      - M5
-     - x 199.3 to 203.6 um, ``m_axi_rlast`` at 227.1 um
+     - x 207.1 to 211.4 um, ``m_axi_rlast`` at 227.1 um
    * - east
      - ``m_result_*``
      - matcher
@@ -129,9 +129,9 @@ Insertion delay and skew
 
 The ``core_clk`` insertion delay is counted from the pin to every register
 and SRAM clock pin. The Liberty models carry it as the clock tree path of
-``core_clk``. Run 13, extracted, gave these figures (ps), within the
-specification's 350 ps and 80 ps at both corners. The latest pin at the slow
-corner is a lane register behind a buffer that the ECO stage added.
+``core_clk``. Run 17, extracted, gave these figures (ps), within the
+specification's 350 ps and 80 ps at both corners. The latest pin at both
+corners is a query buffer register (``u_query_buffer.query_word[13]``).
 
 .. list-table::
    :header-rows: 1
@@ -142,19 +142,19 @@ corner is a lane register behind a buffer that the ECO stage added.
      - Latest
      - Skew
    * - slow
-     - 236.7
-     - 276.5
-     - 307.6
-     - 70.9
+     - 256.6
+     - 291.3
+     - 332.4
+     - 75.7
    * - fast
-     - 154.0
-     - 178.8
-     - 208.7
-     - 54.7
+     - 170.2
+     - 188.1
+     - 213.9
+     - 43.7
 
-The slow model carries 293.5 ps at ``core_clk`` and the fast model
-199.3 ps, which with the late derate of 1.05 agree with the clock tree
-check within 0.6 ps.
+The slow model carries 317.1 ps at ``core_clk`` and the fast model
+204.3 ps, which with the late derate of 1.05 agree with the clock tree
+check within 0.7 ps.
 
 The typical corner is given by the typical model only.
 
@@ -388,12 +388,12 @@ search, 50.9 mW of it in the SRAMs, with 1.5 mW added to each SRAM's own
 Liberty power. The sign-off limits take the same basis: 1.5 mW for each
 SRAM on top of its view's own power.
 
-On that basis run 13's layout draws 78.78 mW at the typical corner over the
+On that basis run 17's layout draws 78.78 mW at the typical corner over the
 workload's search, 50.94 mW of it in the SRAMs, which is 113 mA in each
-rail at 0.7 V. Sign-off's drop check gives a worst static drop of 8.6 mV
-(1.23%) on VDD, at the bucket table, and 12.1 mV (1.73%) on VSS, at the
-clock tree cell ``clkload0`` (x 69.8 um, y 77.8 um), with the bump sources
-above (runs/15_power_shift_hold.rst). The chip's drop comes on top of it.
+rail at 0.7 V. Sign-off's drop check gives a worst static drop of 10.2 mV
+(1.46%) on VDD, at a ``core_clk`` tree buffer (x 171.3 um, y 105.6 um), and
+12.4 mV (1.78%) on VSS, at the bucket table's SRAM (x 236.6 um,
+y 142.9 um), with the bump sources above (runs/17_signoff.rst). The chip's drop comes on top of it.
 
 Scan
 ----
@@ -408,7 +408,7 @@ each chain is clocked by one clock only, so none needs a lockup latch.
 
    * - Chain
      - Clock
-     - Flops (run 13)
+     - Flops (run 17)
      - Data at ``scan_out``
      - ``scan_in`` and ``scan_out`` pins
    * - 0, 1, 2, 4, 5, 6

@@ -297,6 +297,26 @@ output and 87 register clock pins on three leaf buffers and that gate copy
 (up to 86.8 ps). The global route hook and the ECO later resized or split
 those leaves.
 
+Run 17's final layout, with the tree built for the limit, has 12,441 pins
+on ``core_clk`` and 132 on ``cfg_clk``, and passes at every corner with the
+same figures in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` worst
+     - ``cfg_clk`` worst
+   * - slow
+     - 65.4 ps, the clock pin of ``u_registers.read_high_q[0]``
+     - 48.6 ps, ``clkbuf_4_7_0_cfg_clk_root``
+   * - typical
+     - 50.0 ps, a lane clock gate copy
+     - 42.8 ps
+   * - fast
+     - 49.7 ps, the same gate copy
+     - 41.4 ps
+
 The fault ``weak_clock_buffer`` swaps the first ``cfg_clk`` tree buffer
 that drives more than one load to ``HB1xp67``, the weakest buffer of the
 kit, in a copy of the final database. The script is then run at the fast
