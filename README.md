@@ -9,11 +9,12 @@ descriptors with their FP32 squared distances. Four distance lanes do the
 arithmetic, exactly, at 850 MHz. The block is one flat ASAP7 layout built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![clock nets of the routed block](runs/13_signoff.png)
+![clock nets of the routed block](runs/17_signoff.png)
 
-The picture shows the clock nets of the routed block of run 13: the trunk
-rises from the clock pin at mid-south to an H-tree on M6 and M7 between the
-four centroid bank columns, with the bucket table in the north-east corner.
+The picture shows the clock nets of the routed block of run 17, release
+1.1: the trunk rises from the clock pin at mid-south to the tree between
+the four centroid bank columns, with the bucket table in the north-east
+corner.
 
 ## Status
 
