@@ -395,8 +395,8 @@ in the last column; a case whose run is still to come says so.
        the cells that repair touches, and two reruns split there. The stage
        now runs on one thread, and two clean builds of commit 69fa854 gave
        the same databases through global route. Run 17 and run 17b, the
-       second from an empty build, then routed the same block: their
-       extracted routed layouts before the ECO are the same.
+       second from an empty build, then gave the same final layout, and
+       ``rebuilt`` passed in run 17b on run 17's committed views.
      - runs/repeatable_build.rst, runs/16_two_builds.rst,
        runs/17_signoff.rst
    * - G1

@@ -201,7 +201,12 @@ byte for byte. Its ``5_1_grt.odb`` differs in its bytes but not in its
 instances, nets, guides and access points, and ``route.guide`` is the
 same. Detailed route took the same path (31,474 violations at the first
 iteration, none after the eighth), and the extraction of its routed block
-before the ECO equals run 17's but for the date line.
+before the ECO equals run 17's but for the date line. So do the ECO
+stage's extraction and the final one. The final DEF and netlist are equal
+byte for byte, and the GDS differs only in its date records: klayout's
+layout comparison finds the two equal. Its sign-off run compared the
+views it had just built with run 17's committed ones, and ``rebuilt``
+passed, 4 of 4.
 
 Not met or not run
 ------------------
