@@ -206,7 +206,8 @@ stage's extraction and the final one. The final DEF and netlist are equal
 byte for byte, and the GDS differs only in its date records: klayout's
 layout comparison finds the two equal. Its sign-off run compared the
 views it had just built with run 17's committed ones, and ``rebuilt``
-passed, 4 of 4.
+passed, 4 of 4. It ended SIGNOFF PASS with 29 checks passed, and its ``runs/signoff.csv`` equals run
+17's.
 
 Not met or not run
 ------------------

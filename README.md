@@ -46,8 +46,10 @@ first build, which two clean builds had repeated byte for byte
 which still compared release 1.0's views. Its views were committed at
 8699004, and the release run at that commit, `signoff run
 signoff/gumiho_ann.toml --release` on run 17's layout, ended SIGNOFF PASS
-with 31 checks passed and every planted fault caught. Two own checks still
-fail, correlation and the lane register spread. The table gives run 17's
+with 31 checks passed and every planted fault caught. Run 17b, the same
+command from an empty build at the same thread count, gave the same final
+layout and ended SIGNOFF PASS with 29 checks passed, with `rebuilt` passing against run 17's views. Two
+own checks still fail, correlation and the lane register spread. The table gives run 17's
 figures unless another run is named.
 
 | Target (specification) | Limit | Figure, with its run | State |
@@ -78,7 +80,7 @@ figures unless another run is named.
 | power at the workload | estimate 45 mW | 78.78 mW at TT with 1.5 mW for each SRAM, 50.94 mW of it in the SRAMs (run 17) | noted |
 | static IR drop | 2% per rail | 1.46% VDD, 1.78% VSS (run 17) | met |
 | correlation | 95% within 10% wire, 15 ps slack | 24.8% of nets, 26.7% of endpoints (run 17); 35.3% and 59.9% on run 13's layout, to which the layer values were fitted | open after the recorded attempts |
-| hand-off views | checks pass | LEF, models within 1.17 ps at every corner, insertion within 0.7 ps (run 17); rebuilt 4 of 4 in the release run | met |
+| hand-off views | checks pass | LEF, models within 1.17 ps at every corner, insertion within 0.7 ps (run 17); rebuilt 4 of 4 in the release run and in run 17b, a second build from an empty build folder | met |
 | sign-off | SIGNOFF PASS | release run at 8699004 on run 17's layout: SIGNOFF PASS, 31 passed; run 17 itself: 28 passed, failed: rebuilt (release 1.0's views, since committed) | met |
 | own checks' faults at release | every fault caught | 14 of 14 (release run at 8699004) | met |
 
