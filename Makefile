@@ -54,8 +54,18 @@ $(STAMPS)/synth.key: FORCE | $(PLATFORM_SETUP)/platform.mk
 $(STAMPS)/floorplan.key: FORCE $(STAMPS)/synth.key
 	$(call content_key,$@,$(STAMPS)/synth.key flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,)
 
+# LANE_FENCES=all or datapath holds each lane in its channel during global
+# placement only, as a trial (runs/lane_channels.rst); empty, the keys and
+# the hooks are those of the plain flow
+LANE_FENCES ?=
+LANE_FENCE_RELEASE ?=
+export LANE_FENCES LANE_FENCE_RELEASE
+LANE_FENCE_HOOKS = $(if $(LANE_FENCES),PRE_GLOBAL_PLACE_TCL=$(PROJECT)/flow/lane_fences.tcl \
+  POST_GLOBAL_PLACE_TCL=$(PROJECT)/flow/lane_fences_release.tcl)
+
 $(STAMPS)/global_place.key: FORCE $(STAMPS)/floorplan.key
-	$(call content_key,$@,$(STAMPS)/floorplan.key flow/place_checks.tcl flow/scan_stitch.tcl flow/port_buffers.tcl,)
+	$(call content_key,$@,$(STAMPS)/floorplan.key flow/place_checks.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
+	  $(if $(LANE_FENCES),flow/lane_fences.tcl flow/lane_fences_release.tcl),$(if $(LANE_FENCES),$(LANE_FENCES) $(LANE_FENCE_RELEASE)))
 
 $(STAMPS)/synth.done: DONT_USE = $(SYNTH_DONT_USE)
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
@@ -67,7 +77,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key $(STAMPS)/synth.done
 	touch $@
 
 $(STAMPS)/global_place.done: $(STAMPS)/global_place.key $(STAMPS)/floorplan.done
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp $(LANE_FENCE_HOOKS)
 	touch $@
 
 $(STAMPS)/place.key: FORCE $(STAMPS)/global_place.key

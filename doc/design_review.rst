@@ -440,9 +440,13 @@ in the last column; a case whose run is still to come says so.
        bands of about 40 um. At global route overflow cleared in 118
        iterations against 147, with 1.8% less wire and setup at +64.1 ps
        against +56.9. The floorplan check measures each lane's register
-       spread against its channel and 8 um either side. No floorplan tried
-       meets that bound, which stays open. On run 17's routed layout the
-       SRAM output nets are 6% shorter than in run 13, with no detour.
+       spread against its channel and 8 um either side. None of the flow's
+       placements meets that bound, which stays open. Lanes fenced in
+       their channels during global placement meet it, but the placer
+       does not converge, the placed block misses the placement margin and
+       the SRAM output and leaf bus nets grow longer, so the flow does not
+       fence them. On run 17's routed layout the SRAM output nets are 6%
+       shorter than in run 13, with no detour.
      - runs/lane_channels.rst, runs/17_signoff.rst (``make
        risk-nets``); fault ``lane_registers_moved``
    * - G5

@@ -282,6 +282,15 @@ constraints leave an endpoint, input or output unconstrained or a clock
 missing, when a macro is not fixed inside the core or overlaps another, or
 when a supply pin is unconnected. Global placement (``3_3``) follows.
 
+``make place LANE_FENCES=all`` is a trial, not part of the flow. It swaps
+the two hooks of global placement for ``flow/lane_fences.tcl``, which runs
+the checks and then holds each lane's registers and lane-only cells in an
+exclusive region over its channel, and ``flow/lane_fences_release.tcl``,
+which removes the regions, places the block again without them when
+``LANE_FENCE_RELEASE`` is 1, and stitches the chains. ``datapath`` leaves
+the leaf register and its word select out of the regions. The trials and
+their cost are in the record of the lane channels.
+
 ``flow/scan_stitch.tcl`` (``POST_GLOBAL_PLACE_TCL``) stitches the chains on
 the globally placed cells. It sorts the scan flops by the clock port that
 reaches them through buffers and gates, cuts the ``core_clk`` flops into
@@ -694,7 +703,9 @@ before it, so a change redoes its stage and all later ones.
    * - ``floorplan.key``
      - ``outline.tcl``, ``floorplan.tcl``, ``scan_swap.tcl``, ``pdn.tcl``
    * - ``global_place.key``
-     - ``place_checks.tcl``, ``scan_stitch.tcl``
+     - ``place_checks.tcl``, ``scan_stitch.tcl``, ``port_buffers.tcl``, and
+       with ``LANE_FENCES`` set the two fence scripts, ``LANE_FENCES`` and
+       ``LANE_FENCE_RELEASE``
    * - ``place.key``
      - ``place_repair.tcl``
    * - ``cts.key``

@@ -553,9 +553,10 @@ held the east band's units at about 65% and gave more congestion than the
 paired channels of the earlier floorplan. The west band holds about 990 um2
 (16% of its rows) and the east band about 2,590 um2 (about 50%, net of the
 bucket table), with the leaf fetch's 552 um2 in the north strip. The leaf
-bus stays in the north strip, where each lane's leaf register, at the north
-end of its channel, takes the 512 bits and passes one 64-bit word down to
-its lane.
+bus stays in the north strip. The four lanes' leaf registers are placed
+together there, under the middle of the ``m_axi_rdata`` pins (x 67.7 to
+113.8 um, 10th to 90th percentile, in run 17's placement), and each passes
+one 64-bit word down to its lane.
 
 Every lane's registers must stand beside its own column. The 10th to the
 90th percentile of their x positions must lie within the lane's channel,
@@ -566,10 +567,14 @@ is too little for a lane to reach across another lane's column. The rule
 keeps each column's read data routes, the long macro-to-lane routes where
 the estimates drift from extraction, within the lane's own column and
 channel. The floorplan check measures it on the placed database. No
-placement meets it yet, because the global placer puts each lane where the
-query words, the leaf words and the k-best list pull it, and the 192 read
-data bits of its column do not hold it there (run record of the lane
-channels).
+placement of the flow meets it, because the global placer puts each lane
+where the query words, the leaf words and the k-best list pull it, and the
+192 read data bits of its column do not hold it there. Lanes fenced in
+their channels during global placement meet it, but the placer then does
+not converge, the read data nets and the leaf bus grow longer, and the
+placed block misses the placement margin (run record of the lane
+channels). The rule therefore stays unmet, and the flow does not fence
+the lanes.
 
 Rows keep 2 um from each macro edge. A channel is at least 14 um wide or
 closed, so that each row segment holds its tap cells. The 2.16 um gaps

@@ -151,12 +151,138 @@ placed database passes every item but the lane register spread, which
 fails on all four lanes (lane 0 at x 12.6 to 112.3 um against its channel
 of 58.6 to 78.6 um).
 
+Lanes fenced in their channels
+------------------------------
+
+The flow's placements leave every lane's registers outside the bound of
+its channel and 8 um either side. To see what holding them there costs,
+run 17's synthesized netlist was placed again with each lane fenced in its
+channel during global placement only (``make place LANE_FENCES=all``, 6
+threads, on clones of commit 96fde88). ``flow/lane_fences.tcl`` puts the
+lane's registers, clock gates and every cell whose loads all belong to the
+lane in an exclusive region over the lane's channel over the full core
+height, lanes 1 and 2 each taking half of the central channel.
+``flow/lane_fences_release.tcl`` removes the regions before detailed
+placement, so that the rest of the flow is that of run 17. In ``datapath``
+mode the leaf register, its clock gate and the word select behind them are
+left free. Candidate V3 also moved the columns for channels of 24 um for
+lanes 0 and 3 and a central channel of 8 um (a patched floorplan, not a
+flow option). V4 is V1 placed once more without the fences, from the fenced
+result (``LANE_FENCE_RELEASE=1``).
+
+The figures are those of the placed database after timing repair (run 17's
+own, built on 6 threads). HPWL is summed over the SRAM output nets, and
+over the nets of the leaf bus (the ``m_axi_rdata`` pins, the capture
+register and the lanes' leaf registers). The global route is a plain
+``global_route -allow_congestion`` with 30 extra iterations on the placed
+database, 3 threads, without the flow's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Lane registers, 10% to 90% of x (um)
+     - Global placement
+     - WNS detailed / repaired (ps)
+     - Wire estimate (um)
+     - SRAM output HPWL (um)
+     - Leaf bus HPWL (um)
+     - Global route overflow, wire (um)
+   * - run 17, no fences
+     - lane 0 13.4 to 111.8, lane 3 57.7 to 175.9
+     - converged, 0.099
+     - +21.8 / +125.6
+     - 527,015
+     - 39,938
+     - 18,234
+     - 0, 766,878
+   * - V1, all registers
+     - lane 0 61.4 to 76.1, every lane within its bound
+     - diverged, reverted at 0.194
+     - -64.4 / +103.4
+     - 738,721
+     - 54,608
+     - 72,376
+     - 391, 1,181,084
+   * - V2, datapath
+     - lane 0 31.9 to 77.3 (datapath 61.4 to 75.8)
+     - diverged, reverted at 0.195
+     - -64.1 / +94.3
+     - 763,481
+     - 57,298
+     - 49,557
+     - not run
+   * - V3, all registers, outer channels 24 um
+     - lane 0 61.9 to 80.1, every lane inside its channel
+     - diverged, reverted at 0.193
+     - -158.8 / +54.8
+     - 746,852
+     - 56,848
+     - 71,828
+     - 616, 1,171,553
+   * - V4, V1 placed again without fences
+     - lane 0 13.9 to 105.0, lane 3 78.3 to 226.5
+     - converged, 0.0995
+     - +15.5 / +121.7
+     - 552,510
+     - 37,544
+     - 34,294
+     - 0, 810,133
+
+V1 is the only placement so far that meets the bound on every lane (the
+floorplan check passes on its placed database, with the channels 45 to 60%
+full), and it is worse than run 17 on every other count. Global placement
+does not converge with the fences, and reverts to its best iteration at an
+overflow of 0.19 (GPL-0324, GPL-0999). After the timing-driven repair
+inside the placer grew the cells by 12%, the regions of lanes 0 and 3 had
+83 um2 of free room left at the target density of 62%, against 905 um2 in
+the wider regions of lanes 1 and 2. Wider outer channels (V3) did not
+converge either, so the fill of the regions is not the only cause, and the
+cause was not traced further. The placed block misses the placement margin
+of +120 ps, and the global route keeps 391 overflowed edges with 54% more
+wire, mostly on M6 and M7.
+
+The fences also lengthen the nets that the bound was meant to keep short.
+In run 17 the SRAM output nets of each lane span 5.0 to 7.0 um in x on
+average, while the lanes' registers wander. Fenced (V1), they span 20.3 to
+46.1 um. Of the 1,358 loads of the lanes' SRAM outputs, 768 belong to no
+lane's fence. Each output pin traced (six of lane 0's bank 1) drives one
+cell toward the lane's stage-1 registers and one toward the table read-back
+register ``u_registers.access_rdata``, which serves every bank. The regions
+are exclusive, so those read-back cells can stand in no channel and move
+out of the lane block. The leaf bus grows four-fold, because each lane's
+leaf register moves to its own channel instead of the common place under
+the pins. Leaving the leaf register free (V2) sent it and the word select
+to the north-west corner. Released again (V4), the lanes return to where
+the wire pulls them, and the block ends close to run 17.
+
+The present floorplan and flow stay as they are, and the lane register
+spread stays open. The fence scripts are kept for further trials. Regions
+that admit other cells (guides) and a floorplan that gives each lane a
+square tile beside its banks were not tried.
+
+The picture shows run 17's placed block on the left and V1's on the right,
+with the lanes' registers in red, orange, blue and green (``python3
+scripts/lane_picture.py runs/lane_fences.png`` with the two ``3_place.odb``
+files).
+
+.. image:: lane_fences.png
+
 What was not run
 ----------------
 
-Detailed route, the ECO stage, the final stage and sign-off were not run on
-the new floorplan, so the hand-off views, the LEF's pin positions and the
-integration notes still show run 13's layout. The candidates ran on 2
-threads and the chosen one's global route on 3, so their run times are not
-comparable with run 13's on 12. The fence trial used the placer's regions
-only and was not refined.
+The chosen floorplan went on to detailed route and sign-off in run 17
+(record of run 17 in runs/). The first candidates ran on 2 threads and the
+chosen one's global route on 3, so their run times are not comparable with
+run 13's on 12. The first fence trial used the placer's regions only and
+was not refined.
+
+The fenced candidates were judged after placement and by a plain global
+route only. None went through the clock tree, the flow's global route or
+detailed route. V1 to V3 ran a first copy of the fence script, patched into
+the clones by hand. V4 ran the committed scripts through ``make place
+LANE_FENCES=all LANE_FENCE_RELEASE=1``, and its fenced global placement
+ended at the same iteration, overflow and HPWL as V1's (iteration 2327,
+0.194, 704,996,872). The ``datapath`` mode of the committed script gives
+the same fence members as V2's copy (14,822 to 14,946 cells a lane) on run
+17's floorplan database, but V2 was not run again.

@@ -1,0 +1,163 @@
+source [file join [file dirname [info script]] place_checks.tcl]
+
+# Trial only (make place LANE_FENCES=all or datapath). Each lane's registers,
+# and the cells whose loads are all in that lane, are held in a region over
+# the lane's channel while the global placer runs. Regions are exclusive, so
+# cells shared between lanes cannot stand inside any channel.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set fence_mode $::env(LANE_FENCES)
+
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+# columns and channels
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" && [regexp {g_lane\[(\d)\]\.g_bank\[(\d)\]} [plain_name $inst] -> lane bank_index]} {
+    set lane_bank($lane,$bank_index) $inst
+  }
+}
+foreach lane {0 1 2 3} {
+  set column_lx($lane) [[$lane_bank($lane,0) getBBox] xMin]
+  set column_ux($lane) [[$lane_bank($lane,0) getBBox] xMax]
+}
+set fence_x(0) [list $column_ux(0) $column_lx(1)]
+set fence_x(1) [list $column_ux(1) $middle]
+set fence_x(2) [list $middle $column_lx(2)]
+set fence_x(3) [list $column_ux(2) $column_lx(3)]
+
+# seeds
+# In datapath mode the leaf register and its clock gate stay free, as does
+# the word select behind them (removed below).
+array set ::member {}
+array set leaf_cells {}
+set queue {}
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  set master [$inst getMaster]
+  if {![regexp {^g_lane\[(\d)\]\.} $name -> lane]} continue
+  if {![$master isSequential] && ![string match ICG* [$master getName]]} continue
+  if {$fence_mode eq "datapath" && [regexp {u_lane\.(leaf_register|u_leaf_gate)} $name]} {
+    set leaf_cells($inst) $lane
+    continue
+  }
+  set ::member($inst) $lane
+  lappend queue $inst
+}
+
+# lane of a cell whose loads all belong to one lane
+proc load_lane {inst} {
+  set found ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return "-"
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set other [$load getInst]
+      if {![info exists ::member($other)]} {
+        return "?"
+      }
+      set lane $::member($other)
+      if {$lane eq "-" || ($found ne "" && $found ne $lane)} {
+        return "-"
+      }
+      set found $lane
+    }
+  }
+  return [expr {$found eq "" ? "-" : $found}]
+}
+
+# fan-in cones
+while {[llength $queue]} {
+  set next {}
+  foreach inst $queue {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[info exists ::member($source)] || [info exists leaf_cells($source)] || [$master isSequential] || [$master getType] eq "BLOCK"} continue
+        set lane [load_lane $source]
+        if {$lane eq "?"} continue
+        set ::member($source) $lane
+        if {$lane ne "-"} {
+          lappend next $source
+        }
+      }
+    }
+  }
+  set queue $next
+}
+
+# combinational cells reached from the given cells through members
+proc member_cone {sources} {
+  array set cone {}
+  set queue $sources
+  while {[llength $queue]} {
+    set next {}
+    foreach inst $queue {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          set other [$load getInst]
+          if {![$load isInputSignal] || [info exists cone($other)]} continue
+          if {![info exists ::member($other)] || $::member($other) eq "-" || [[$other getMaster] isSequential]} continue
+          set cone($other) 1
+          lappend next $other
+        }
+      }
+    }
+    set queue $next
+  }
+  return [array names cone]
+}
+
+# word select
+# cells fed by the leaf register but not by the lane's banks
+if {$fence_mode eq "datapath"} {
+  foreach lane {0 1 2 3} {
+    array unset bank_cone
+    foreach inst [member_cone [list $lane_bank($lane,0) $lane_bank($lane,1) $lane_bank($lane,2)]] {
+      set bank_cone($inst) 1
+    }
+    set registers {}
+    foreach inst [array names leaf_cells] {
+      if {$leaf_cells($inst) eq $lane} {
+        lappend registers $inst
+      }
+    }
+    foreach inst [member_cone $registers] {
+      if {![info exists bank_cone($inst)] && $::member($inst) eq $lane} {
+        unset ::member($inst)
+      }
+    }
+  }
+}
+
+# regions
+foreach lane {0 1 2 3} {
+  lassign $fence_x($lane) lx ux
+  set region [odb::dbRegion_create $block lane_fence_$lane]
+  odb::dbBox_create $region $lx [$core yMin] $ux [$core yMax]
+  set group [odb::dbGroup_create $region lane_fence_$lane]
+  set count 0
+  set area 0.0
+  foreach inst [array names ::member] {
+    if {$::member($inst) ne $lane} continue
+    $group addInst $inst
+    $region addInst $inst
+    incr count
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+  puts [format "lane fence %d (%s): x %.2f to %.2f um, %d cells, %.0f um2" $lane $fence_mode \
+    [expr {$lx / double($dbu)}] [expr {$ux / double($dbu)}] $count $area]
+}

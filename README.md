@@ -69,7 +69,7 @@ figures unless another run is named.
 | clock slew at register pins | 60 ps at TT | passes; port skew 37.0 ps (run 17) | met |
 | clock slew at every tree pin | 70 ps at every corner and mode | 65.4 ps at SS on `core_clk`, 48.6 ps on `cfg_clk` (run 17, `make clock_slew`) | met |
 | slew and capacitance | Liberty and sign-off limits | passes at every corner (run 17) | met |
-| lane register spread | each lane's 10th to 90th percentile within its channel and 8 um | lane 0 from x 13.3 to 111.9 um against 58.6 to 78.6 um, every lane over (run 17) | open |
+| lane register spread | each lane's 10th to 90th percentile within its channel and 8 um | lane 0 from x 13.3 to 111.9 um against 58.6 to 78.6 um, every lane over (run 17); met by lanes fenced in global placement, which miss the placement margin (trial V1, runs/lane_channels.rst) | open |
 | SLVT share | at most 32% | 0.42% (run 17) | met |
 | scan chains flushed | every chain | 9 of 9 on the final netlist (run 17) | met |
 | four-state reset simulation | no unknown control output | pass on the synthesized and the final netlist (run 17) | met |
@@ -96,7 +96,11 @@ through the estimate's own wire delay and endpoint slack, in place of the
 1.3 scale on resistance. Run 17 is the first layout built with them, and
 they did not carry over to it: 24.8% and 26.7% there, against 23.7% and
 28.6% with run 13's values on the same layout. The lane register spread is
-a bound of the floorplan check that no floorplan tried meets
+a bound of the floorplan check that none of the flow's placements meets.
+Lanes fenced in their channels during global placement meet it, but the
+placer does not converge, the SRAM output nets grow 37% and the leaf bus
+four-fold, and the placed block misses the placement margin (+103.4 ps
+against +120), so the floorplan and flow of run 17 stay
 (runs/lane_channels.rst, runs/17_signoff.rst).
 
 ## Layout of the repository
@@ -159,7 +163,9 @@ extraction of the routed block), `make risk-nets` (detours and vias of the
 SRAM output and leaf bus nets on the final layout), and the project's own checks `make
 scan_flush`, `reset_sim` (synthesized netlist), `reset_sim_final` (final netlist), `stage_margins`, `clock_tree`, `utilization`,
 `slvt_share`, `correlation` and `clock_slew`. Everything is built under
-`build/`. `NUM_CORES` sets the thread count (default 8).
+`build/`. `NUM_CORES` sets the thread count (default 8). `make place
+LANE_FENCES=all` (or `datapath`) is a trial that fences each lane in its
+channel during global placement; it is not part of the flow.
 
 ## Hand-off views
 
