@@ -320,7 +320,9 @@ same figures in both modes.
 The fault ``weak_clock_buffer`` swaps the first ``cfg_clk`` tree buffer
 that drives more than one load to ``HB1xp67``, the weakest buffer of the
 kit, in a copy of the final database. The script is then run at the fast
-corner on ``cfg_clk`` alone (``SLEW_CLOCKS``), where run 13's layout passes
-with 48.1 ps at most, because ``core_clk`` fails at every corner. On run
-13's layout the fault put ``clkbuf_0_cfg_clk`` on ``HB1xp67``, and its four
-loads read 167.5 ps (``CLOCK SLEW FAIL: fast corner, func mode``).
+corner on both clocks. On run 17's layout the fault put
+``clkbuf_0_cfg_clk_root`` on ``HB1xp67``, and its 16 loads read 407.8 ps
+(``CLOCK SLEW FAIL: fast corner, func mode``), while the same command on
+the unchanged layout passes with 49.7 ps on ``core_clk`` and 41.4 ps on
+``cfg_clk``. Until run 17 the fault ran on ``cfg_clk`` alone, because
+``core_clk`` failed at every corner on run 13's layout.

@@ -41,7 +41,7 @@ command = "test -d build/faults/stage_margins || python3 tests/cases/faults/stag
 says = "miss: clock tree: no timing"
 release = true
 
-# clock tree, at the fast corner only, because the slow one is still pending
+# clock tree, at the fast corner
 [[fault]]
 name = "flop_off_clock_tree"
 build = "FAULT_DB=$results/4_cts.odb openroad -exit -no_init -threads 1 tests/cases/faults/flop_off_tree.tcl"
@@ -50,12 +50,11 @@ says = "CLOCK TREE FAIL: fast corner"
 needs = ["$results/4_cts.odb"]
 release = true
 
-# clock slew, on cfg_clk at the fast corner only, because run 13's layout
-# misses the limit on core_clk at every corner
+# clock slew, both clocks at the fast corner
 [[fault]]
 name = "weak_clock_buffer"
 build = "FAULT_DB=$results/6_final.odb openroad -exit -no_init -threads 1 tests/cases/faults/weak_clock_buffer.tcl"
-command = "SLEW_CORNER=fast SLEW_MODE=func SLEW_CLOCKS=cfg_clk SLEW_DB=$results/6_final.odb SLEW_SPEF=$results/6_final.spef PLATFORM_SETUP=build/platform openroad -exit -no_init -threads 1 scripts/clock_slew.tcl"
+command = "SLEW_CORNER=fast SLEW_MODE=func SLEW_DB=$results/6_final.odb SLEW_SPEF=$results/6_final.spef PLATFORM_SETUP=build/platform openroad -exit -no_init -threads 1 scripts/clock_slew.tcl"
 says = "CLOCK SLEW FAIL: fast corner"
 needs = ["$results/6_final.odb", "$results/6_final.spef"]
 release = true
