@@ -214,5 +214,6 @@ Not met or not run
 
 - ``rebuilt`` failed in run 17 itself, against run 13's views.
 - Correlation and the lane register spread fail, and are pending.
-- The fault ``weak_clock_buffer`` still runs the clock slew check on
-  ``cfg_clk`` alone, although ``core_clk`` now meets the limit too.
+- The fault ``weak_clock_buffer`` ran the clock slew check on ``cfg_clk``
+  alone in this run, although ``core_clk`` meets the limit too. It runs on
+  both clocks from commit d0784b5 on.
