@@ -257,9 +257,13 @@ to the north-west corner. Released again (V4), the lanes return to where
 the wire pulls them, and the block ends close to run 17.
 
 The present floorplan and flow stay as they are, and the lane register
-spread stays open. The fence scripts are kept for further trials. Regions
-that admit other cells (guides) and a floorplan that gives each lane a
-square tile beside its banks were not tried.
+spread stays open. The fence scripts are kept for further trials. A region
+of the guide type (``SUGGESTED`` in the database, set by hand in a copy of
+the script) placed exactly as V1 did, with the same 6,518 blocking cells in
+the top-level region and the same HPWL and overflow at iteration 1,630,
+where it was stopped (V5). The placer therefore takes every region as a
+fence. A floorplan that gives each lane a square tile beside its banks was
+not tried.
 
 The picture shows run 17's placed block on the left and V1's on the right,
 with the lanes' registers in red, orange, blue and green (``python3
