@@ -191,6 +191,16 @@ minutes::
 Every planted fault of the own checks was caught, ``lane_registers_moved``
 and ``weak_clock_buffer`` among them.
 
+The release run was made again at commit d0784b5, after the lane fence
+trials (documents and a trial option of the flow only) and with the fault
+``weak_clock_buffer`` checking both clocks, on the same layout, in about 50
+minutes::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  faults       14 of 14 items passed, 613 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gumiho_ann: 31 passed; not applicable: frozen, antenna, levels
+
 Run 17b: the same command from an empty build
 -----------------------------------------------
 

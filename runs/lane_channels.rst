@@ -237,8 +237,11 @@ overflow of 0.19 (GPL-0324, GPL-0999). After the timing-driven repair
 inside the placer grew the cells by 12%, the regions of lanes 0 and 3 had
 83 um2 of free room left at the target density of 62%, against 905 um2 in
 the wider regions of lanes 1 and 2. Wider outer channels (V3) did not
-converge either, so the fill of the regions is not the only cause, and the
-cause was not traced further. The placed block misses the placement margin
+converge either, and neither did V1 without the placer's routability mode
+(V6, ``GPL_ROUTABILITY_DRIVEN=0``, reverted at iteration 367 at an
+overflow of 0.194, then stopped). So neither the fill of the regions nor
+the routability inflation is the whole cause, and the cause was not traced
+further. The placed block misses the placement margin
 of +120 ps, and the global route keeps 391 overflowed edges with 54% more
 wire, mostly on M6 and M7.
 

@@ -46,7 +46,8 @@ first build, which two clean builds had repeated byte for byte
 which still compared release 1.0's views. Its views were committed at
 8699004, and the release run at that commit, `signoff run
 signoff/gumiho_ann.toml --release` on run 17's layout, ended SIGNOFF PASS
-with 31 checks passed and every planted fault caught. Run 17b, the same
+with 31 checks passed and every planted fault caught. It did the same again
+at d0784b5, after the lane fence trials. Run 17b, the same
 command from an empty build at the same thread count, gave the same final
 layout and ended SIGNOFF PASS with 29 checks passed, with `rebuilt` passing against run 17's views. Two
 own checks still fail, correlation and the lane register spread. The table gives run 17's
@@ -81,8 +82,8 @@ figures unless another run is named.
 | static IR drop | 2% per rail | 1.46% VDD, 1.78% VSS (run 17) | met |
 | correlation | 95% within 10% wire, 15 ps slack | 24.8% of nets, 26.7% of endpoints (run 17); 35.3% and 59.9% on run 13's layout, to which the layer values were fitted | open after the recorded attempts |
 | hand-off views | checks pass | LEF, models within 1.17 ps at every corner, insertion within 0.7 ps (run 17); rebuilt 4 of 4 in the release run and in run 17b, a second build from an empty build folder | met |
-| sign-off | SIGNOFF PASS | release run at 8699004 on run 17's layout: SIGNOFF PASS, 31 passed; run 17 itself: 28 passed, failed: rebuilt (release 1.0's views, since committed) | met |
-| own checks' faults at release | every fault caught | 14 of 14 (release run at 8699004) | met |
+| sign-off | SIGNOFF PASS | release runs at 8699004 and d0784b5 on run 17's layout: SIGNOFF PASS, 31 passed; run 17 itself: 28 passed, failed: rebuilt (release 1.0's views, since committed) | met |
+| own checks' faults at release | every fault caught | 14 of 14 (release runs at 8699004 and d0784b5) | met |
 
 Every miss stands in `signoff/pending` with its figure. Correlation of the
 global route's estimate with extraction stays open after the recorded
