@@ -443,9 +443,9 @@ in the last column; a case whose run is still to come says so.
        spread against its channel and 8 um either side. None of the flow's
        placements meets that bound, which stays open. Lanes fenced in
        their channels during global placement meet it, but the placer
-       does not converge, the placed block misses the placement margin and
-       the SRAM output and leaf bus nets grow longer, so the flow does not
-       fence them. On run 17's routed layout the SRAM output nets are 6%
+       does not converge, the SRAM output and leaf bus nets grow longer,
+       and the block misses the placement margin or, at a smaller placer
+       step, the global route's, so the flow does not fence them. On run 17's routed layout the SRAM output nets are 6%
        shorter than in run 13, with no detour.
      - runs/lane_channels.rst, runs/17_signoff.rst (``make
        risk-nets``); fault ``lane_registers_moved``

@@ -572,8 +572,8 @@ where the query words, the leaf words and the k-best list pull it, and the
 192 read data bits of its column do not hold it there. Lanes fenced in
 their channels during global placement meet it, but the placer then does
 not converge, the read data nets and the leaf bus grow longer, and the
-placed block misses the placement margin (run record of the lane
-channels). The rule therefore stays unmet, and the flow does not fence
+block misses the placement margin or, at a smaller placer step, the global
+route's (run record of the lane channels). The rule therefore stays unmet, and the flow does not fence
 the lanes.
 
 Rows keep 2 um from each macro edge. A channel is at least 14 um wide or

@@ -220,6 +220,14 @@ database, 3 threads, without the flow's repair.
      - 56,848
      - 71,828
      - 616, 1,171,553
+   * - V10, V1 at a maximum step of 1.0
+     - lane 0 61.5 to 75.8, every lane within its bound
+     - reverted at 0.202, iteration 9,694
+     - +28.0 / +126.2
+     - 618,691
+     - 54,876
+     - 70,568
+     - 0, 877,532
    * - V4, V1 placed again without fences
      - lane 0 13.9 to 105.0, lane 3 78.3 to 226.5
      - converged, 0.0995
@@ -229,21 +237,45 @@ database, 3 threads, without the flow's repair.
      - 34,294
      - 0, 810,133
 
-V1 is the only placement so far that meets the bound on every lane (the
-floorplan check passes on its placed database, with the channels 45 to 60%
-full), and it is worse than run 17 on every other count. Global placement
-does not converge with the fences, and reverts to its best iteration at an
-overflow of 0.19 (GPL-0324, GPL-0999). After the timing-driven repair
-inside the placer grew the cells by 12%, the regions of lanes 0 and 3 had
-83 um2 of free room left at the target density of 62%, against 905 um2 in
-the wider regions of lanes 1 and 2. Wider outer channels (V3) did not
-converge either, and neither did V1 without the placer's routability mode
-(V6, ``GPL_ROUTABILITY_DRIVEN=0``, reverted at iteration 367 at an
-overflow of 0.194, then stopped). So neither the fill of the regions nor
-the routability inflation is the whole cause, and the cause was not traced
-further. The placed block misses the placement margin
-of +120 ps, and the global route keeps 391 overflowed edges with 54% more
-wire, mostly on M6 and M7.
+V1 was the first placement to meet the bound on every lane (the floorplan
+check passes on its placed database, with the channels 45 to 60% full), and
+it is worse than run 17 on every other count. Global placement
+does not converge with the fences. The placer reports a divergence
+(GPL-0324) and reverts to its best iteration at an overflow of 0.19
+(GPL-0999), with the regions of lanes 0 and 3 behind the others (0.24 and
+0.23 against 0.14 and 0.15 at V1's iteration 2,330). After the
+timing-driven repair inside the placer grew the cells by 12%, those two
+regions had 83 um2 of free room left at the target density of 62%, against
+905 um2 in the wider regions of lanes 1 and 2. The placed block misses the
+placement margin of +120 ps, and the global route keeps 391 overflowed
+edges with 54% more wire, mostly on M6 and M7.
+
+The divergence was followed through V1's global placement alone, each
+trial stopped after it:
+
+=====================================================  ==========================================
+V1 with                                                global placement
+=====================================================  ==========================================
+wider outer channels (V3)                              reverted at 0.193
+``GPL_ROUTABILITY_DRIVEN=0`` (V6)                      reverted at iteration 367, 0.194
+``GPL_TIMING_DRIVEN=0`` (V8)                           reverted at iteration 1,396, 0.225
+both off (V7)                                          reverted at iteration 344, 0.246
+``-disable_revert_if_diverge`` (V9)                    stopped with GPL-0307 at the same point as
+                                                       V1, which suggests a smaller maximum step
+``MAX_PLACE_STEP_COEF=1.0`` (V10)                      reverted at iteration 9,694, 0.202, at
+                                                       a lower HPWL (579,361,707 against
+                                                       704,996,872), then completed
+=====================================================  ==========================================
+
+Neither the routability nor the timing-driven mode causes it, and the
+cause inside the placer was not traced further. With the smaller step
+that the placer itself suggests (V10, 1.0 in place of the flow's 1.05),
+placement still reverts, but after it the block meets the bound on every
+lane and the placement margin (+126.2 ps), the floorplan check passes, and
+the plain global route ends without overflow with 14% more wire than run
+17's placement. The SRAM output and leaf bus nets are as long as in V1.
+V10 is the one fenced placement that was taken on through the clock tree
+and the flow's global route (below).
 
 The fences also lengthen the nets that the bound was meant to keep short.
 In run 17 the SRAM output nets of each lane span 5.0 to 7.0 um in x on
@@ -260,13 +292,48 @@ to the north-west corner. Released again (V4), the lanes return to where
 the wire pulls them, and the block ends close to run 17.
 
 The present floorplan and flow stay as they are, and the lane register
-spread stays open. The fence scripts are kept for further trials. A region
+spread stays open. No fenced placement so far meets the bound and every
+stage margin, and each lengthens the SRAM output nets and the leaf bus.
+The fence scripts are kept for further trials. A region
 of the guide type (``SUGGESTED`` in the database, set by hand in a copy of
 the script) placed exactly as V1 did, with the same 6,518 blocking cells in
 the top-level region and the same HPWL and overflow at iteration 1,630,
 where it was stopped (V5). The placer therefore takes every region as a
 fence. A floorplan that gives each lane a square tile beside its banks was
 not tried.
+
+V10 through global route
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+V10 went on through the clock tree and the flow's global route with
+``make global-route NUM_CORES=8 LANE_FENCES=all MAX_PLACE_STEP_COEF=1.0``
+(the global route on 8 threads, not the flow's one, so its run time and
+guides are not those of a release build).
+
+=====================================  ====================  ====================
+stage                                  run 17                V10
+=====================================  ====================  ====================
+clock tree, setup after repair (ps)    +115.80               +100.89
+clock tree, hold after repair (ps)     +16.76                +18.70
+hold buffers at the clock tree         5,692                 7,728
+extra iterations against overflow      88                    71
+overflow at the end                    0                     0
+wirelength (um)                        830,385               966,135
+setup WNS before repair (ps)           -10.3                 -232.6
+setup WNS after repair (ps)            +55.49                +20.58
+hold WNS after repair (ps)             +20.00                +20.00
+hold buffers added                     281                   252
+whole stage                            5,138 s, 1 thread     2,682 s, 8 threads
+=====================================  ====================  ====================
+
+V10 meets the clock tree's margin of +70 ps but misses the global route's
+margin of +35 ps by 14 ps, with 16% more wire. Before repair 123 endpoints
+failed, the worst at the table read-back into the register port
+(``u_registers.read_high_q[10]``, -232.6 ps). That read-back starts at the
+banks and passes through the read-back cells, which the fences keep out of
+the channels. The path itself was not reported. A fence that also takes
+each bank's first read-back cells into its lane's region might recover it,
+and was not tried.
 
 The picture shows run 17's placed block on the left and V1's on the right,
 with the lanes' registers in red, orange, blue and green (``python3
@@ -285,8 +352,8 @@ run 13's on 12. The first fence trial used the placer's regions only and
 was not refined.
 
 The fenced candidates were judged after placement and by a plain global
-route only. None went through the clock tree, the flow's global route or
-detailed route. V1 to V3 ran a first copy of the fence script, patched into
+route. Only V10 went on through the clock tree and the flow's global
+route, and none through detailed route. V1 to V3 ran a first copy of the fence script, patched into
 the clones by hand. V4 ran the committed scripts through ``make place
 LANE_FENCES=all LANE_FENCE_RELEASE=1``, and its fenced global placement
 ended at the same iteration, overflow and HPWL as V1's (iteration 2327,

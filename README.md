@@ -70,7 +70,7 @@ figures unless another run is named.
 | clock slew at register pins | 60 ps at TT | passes; port skew 37.0 ps (run 17) | met |
 | clock slew at every tree pin | 70 ps at every corner and mode | 65.4 ps at SS on `core_clk`, 48.6 ps on `cfg_clk` (run 17, `make clock_slew`) | met |
 | slew and capacitance | Liberty and sign-off limits | passes at every corner (run 17) | met |
-| lane register spread | each lane's 10th to 90th percentile within its channel and 8 um | lane 0 from x 13.3 to 111.9 um against 58.6 to 78.6 um, every lane over (run 17); met by lanes fenced in global placement, which miss the placement margin (trial V1, runs/lane_channels.rst) | open |
+| lane register spread | each lane's 10th to 90th percentile within its channel and 8 um | lane 0 from x 13.3 to 111.9 um against 58.6 to 78.6 um, every lane over (run 17); met by lanes fenced in global placement, which miss the placement margin (trial V1) or the global route's (trial V10), runs/lane_channels.rst | open |
 | SLVT share | at most 32% | 0.42% (run 17) | met |
 | scan chains flushed | every chain | 9 of 9 on the final netlist (run 17) | met |
 | four-state reset simulation | no unknown control output | pass on the synthesized and the final netlist (run 17) | met |
@@ -99,10 +99,12 @@ they did not carry over to it: 24.8% and 26.7% there, against 23.7% and
 28.6% with run 13's values on the same layout. The lane register spread is
 a bound of the floorplan check that none of the flow's placements meets.
 Lanes fenced in their channels during global placement meet it, but the
-placer does not converge, the SRAM output nets grow 37% and the leaf bus
-four-fold, and the placed block misses the placement margin (+103.4 ps
-against +120), so the floorplan and flow of run 17 stay
-(runs/lane_channels.rst, runs/17_signoff.rst).
+placer does not converge and the SRAM output nets grow 37% and the leaf bus
+about four-fold. At the flow's placer step the placed block misses the
+placement margin (+103.4 ps against +120). At a smaller step (trial V10) it
+meets the placement and clock-tree margins but misses the global route's
+(+20.6 ps against +35), on the table read-back path. The floorplan and flow
+of run 17 stay (runs/lane_channels.rst, runs/17_signoff.rst).
 
 ## Layout of the repository
 
