@@ -59,13 +59,14 @@ $(STAMPS)/floorplan.key: FORCE $(STAMPS)/synth.key
 # the hooks are those of the plain flow
 LANE_FENCES ?=
 LANE_FENCE_RELEASE ?=
-export LANE_FENCES LANE_FENCE_RELEASE
+LANE_FENCE_READBACK ?=
+export LANE_FENCES LANE_FENCE_RELEASE LANE_FENCE_READBACK
 LANE_FENCE_HOOKS = $(if $(LANE_FENCES),PRE_GLOBAL_PLACE_TCL=$(PROJECT)/flow/lane_fences.tcl \
   POST_GLOBAL_PLACE_TCL=$(PROJECT)/flow/lane_fences_release.tcl)
 
 $(STAMPS)/global_place.key: FORCE $(STAMPS)/floorplan.key
 	$(call content_key,$@,$(STAMPS)/floorplan.key flow/place_checks.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
-	  $(if $(LANE_FENCES),flow/lane_fences.tcl flow/lane_fences_release.tcl),$(if $(LANE_FENCES),$(LANE_FENCES) $(LANE_FENCE_RELEASE)))
+	  $(if $(LANE_FENCES),flow/lane_fences.tcl flow/lane_fences_release.tcl),$(if $(LANE_FENCES),$(LANE_FENCES) $(LANE_FENCE_RELEASE) $(LANE_FENCE_READBACK)))
 
 $(STAMPS)/synth.done: DONT_USE = $(SYNTH_DONT_USE)
 $(STAMPS)/synth.done: $(STAMPS)/synth.key

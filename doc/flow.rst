@@ -288,7 +288,10 @@ the checks and then holds each lane's registers and lane-only cells in an
 exclusive region over its channel, and ``flow/lane_fences_release.tcl``,
 which removes the regions, places the block again without them when
 ``LANE_FENCE_RELEASE`` is 1, and stitches the chains. ``datapath`` leaves
-the leaf register and its word select out of the regions. The trials and
+the leaf register and its word select out of the regions.
+``LANE_FENCE_READBACK=1`` adds to each lane the loads of its banks' outputs
+that take nothing from another lane, the first cells of the table
+read-back among them. The trials and
 their cost are in the record of the lane channels.
 
 ``flow/scan_stitch.tcl`` (``POST_GLOBAL_PLACE_TCL``) stitches the chains on
@@ -704,8 +707,8 @@ before it, so a change redoes its stage and all later ones.
      - ``outline.tcl``, ``floorplan.tcl``, ``scan_swap.tcl``, ``pdn.tcl``
    * - ``global_place.key``
      - ``place_checks.tcl``, ``scan_stitch.tcl``, ``port_buffers.tcl``, and
-       with ``LANE_FENCES`` set the two fence scripts, ``LANE_FENCES`` and
-       ``LANE_FENCE_RELEASE``
+       with ``LANE_FENCES`` set the two fence scripts, ``LANE_FENCES``,
+       ``LANE_FENCE_RELEASE`` and ``LANE_FENCE_READBACK``
    * - ``place.key``
      - ``place_repair.tcl``
    * - ``cts.key``

@@ -142,6 +142,47 @@ if {$fence_mode eq "datapath"} {
   }
 }
 
+# first read-back cells
+# a load of a lane's bank output that takes nothing from another lane joins
+# the lane (LANE_FENCE_READBACK=1)
+if {[info exists ::env(LANE_FENCE_READBACK)] && $::env(LANE_FENCE_READBACK) eq "1"} {
+  set joined 0
+  foreach lane {0 1 2 3} {
+    foreach bank_index {0 1 2} {
+      foreach iterm [$lane_bank($lane,$bank_index) getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          set cell [$load getInst]
+          if {$load eq $iterm || [[$cell getMaster] getType] eq "BLOCK" || [[$cell getMaster] isSequential]} continue
+          if {[info exists ::member($cell)] && $::member($cell) ne "-"} continue
+          set foreign 0
+          foreach input [$cell getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            foreach driver [[$input getNet] getITerms] {
+              if {![$driver isOutputSignal]} continue
+              set source [$driver getInst]
+              set other ""
+              if {[info exists ::member($source)]} {
+                set other $::member($source)
+              } elseif {[regexp {g_lane\[(\d)\]\.g_bank} [plain_name $source] -> bank_lane]} {
+                set other $bank_lane
+              }
+              if {$other ne "" && $other ne "-" && $other ne $lane} {
+                set foreign 1
+              }
+            }
+          }
+          if {!$foreign} {
+            set ::member($cell) $lane
+            incr joined
+          }
+        }
+      }
+    }
+  }
+  puts "lane fences: $joined read-back cells joined their lanes"
+}
+
 # regions
 foreach lane {0 1 2 3} {
   lassign $fence_x($lane) lx ux

@@ -228,6 +228,14 @@ database, 3 threads, without the flow's repair.
      - 54,876
      - 70,568
      - 0, 877,532
+   * - V11, V10 with the first read-back cells fenced
+     - lane 0 61.5 to 75.8, every lane within its bound
+     - converged, 0.0999
+     - -517.2 / +71.1
+     - 645,271
+     - 45,115 (after detailed placement)
+     - 71,531 (after detailed placement)
+     - 0, 943,054
    * - V4, V1 placed again without fences
      - lane 0 13.9 to 105.0, lane 3 78.3 to 226.5
      - converged, 0.0995
@@ -331,9 +339,17 @@ margin of +35 ps by 14 ps, with 16% more wire. Before repair 123 endpoints
 failed, the worst at the table read-back into the register port
 (``u_registers.read_high_q[10]``, -232.6 ps). That read-back starts at the
 banks and passes through the read-back cells, which the fences keep out of
-the channels. The path itself was not reported. A fence that also takes
-each bank's first read-back cells into its lane's region might recover it,
-and was not tried.
+the channels. The path itself was not reported.
+
+V11 (``LANE_FENCE_READBACK=1`` with V10's settings) also fences the 705
+loads of the bank outputs that take nothing from another lane, the first
+read-back cells among them. Its global placement is the only fenced one
+that converged (overflow 0.0999 at iteration 9,976), and the SRAM output
+nets come down to 45,115 um of HPWL, 13% over run 17's. But the read-back
+now runs from four channels to ``u_registers``: after detailed placement
+the worst endpoint is ``u_registers.access_rdata[1]`` at -517.2 ps, and the
+placement repair ends at +71.1 ps against the +120 ps margin. V11 was
+stopped after placement.
 
 The picture shows run 17's placed block on the left and V1's on the right,
 with the lanes' registers in red, orange, blue and green (``python3
@@ -353,7 +369,8 @@ was not refined.
 
 The fenced candidates were judged after placement and by a plain global
 route. Only V10 went on through the clock tree and the flow's global
-route, and none through detailed route. V1 to V3 ran a first copy of the fence script, patched into
+route, and none through detailed route. V11's HPWL figures are those of its
+detailed placement, before the placement repair. V1 to V3 ran a first copy of the fence script, patched into
 the clones by hand. V4 ran the committed scripts through ``make place
 LANE_FENCES=all LANE_FENCE_RELEASE=1``, and its fenced global placement
 ended at the same iteration, overflow and HPWL as V1's (iteration 2327,
