@@ -46,9 +46,10 @@ runs are listed in design.json and named in the design review table.
        swept over every cycle of a register transfer, and an access in the
        first cycle after each reset; in ``test=core_reset`` also a write of
        CTRL.ENABLE requested during a core reset, with the edge at which
-       ``s_query_tready`` first rises, and a write and a read of
-       LOAD_DATA_HIGH cut by a core reset in every cycle, with INDEX and
-       the two table words that the access may reach read back
+       ``s_query_tready`` first rises, and a read of LOAD_DATA_LOW and a
+       write and a read of LOAD_DATA_HIGH cut by a core reset in every
+       cycle, with INDEX and the two table words that the access may reach
+       read back
    * - ``test=control``
      - ENABLE cleared mid-packet, BUDGET and DESC_BASE written during a
        search, result stream held low
@@ -162,6 +163,93 @@ functional traffic in scan mode. This is reasoning, not a proof. The mutant
 stays listed as a survivor.
 Line coverage was 99.9% (893 of 894) and branch coverage 99.2% (370 of
 373) in that run.
+
+Both survivors were then held against the interface. It requires
+``scan_en`` and ``scan_mode`` at 0 in functional mode and describes
+``scan_mode`` only for shift, so it gives no behaviour for register
+traffic with ``scan_mode`` at 1 and ``scan_en`` at 0. It requires
+``core_rst_n`` to be low for at least 32 ``core_clk`` cycles, and for a core
+reset that meets a register access it gives the outcome at the ports: the
+access is complete before the reset, or it is performed again after the
+reset and acknowledged then.
+
+Under those rules neither mutant can change a port. The synchronizer keeps
+the core's own reset low over at least two ``core_clk`` edges, even for a
+pulse on ``core_rst_n`` shorter than one cycle. Mutant 30 gives
+``access_valid`` a stray cycle only after the first edge of a reset, because
+``request_seen``, ``busy_q`` and ``acknowledge_q`` are cleared at that edge,
+and the register unit is still in reset at the next edge. Mutant 29 differs
+only when a table read is in flight at the first edge of a reset. At that
+edge ``load_read_data_q``, which has no reset, takes the read while
+``read_pending_q`` is cleared. The stray ``load_rdata_valid`` then meets the
+second edge of the reset, where ``read_high_q`` and ``done_q`` keep their
+reset values, and ``rdata_q`` is loaded again at every edge that sets
+``done_q``. Both mutants therefore need the register unit to leave reset
+after one edge, which only a core reset across a single edge with
+``scan_mode`` at 1 gives. Mutant 29 also needs a ``cfg_clk`` reset to
+withdraw the interrupted read before the core samples the request again,
+because otherwise the read is performed again at INDEX 0 and replaces the
+stray high half.
+
+``test=core_reset`` was extended with the nearest case that the interface
+does define. The table-load sweep also cuts a read of LOAD_DATA_LOW at INDEX
+5 with a core reset of the minimum length in every ``core_clk`` cycle of the
+access, reads LOAD_DATA_HIGH in the next access, and then reads
+LOAD_SELECT and both table words. A read acknowledged before the release
+must return the low half of word 5 and then 0, and a read acknowledged
+after it the two halves of word 0. INDEX must read 1 in both cases. In the
+run, 22 of the 39 offsets were acknowledged before the release and 17
+after it. The check fails on a copy of the RTL in which
+``u_registers.read_high_q`` has lost its reset (``read of LOAD_DATA_LOW cut
+by a core reset 17 cycles in, then of LOAD_DATA_HIGH, returns
+b8403cb5ba32b43f, expected 00000000ba32b43f``). It passes with either mutant
+switched on in the mutant netlist, as the argument above expects.
+
+To test the argument, the stimulus that the interface excludes was
+simulated once on that mutant netlist, in a copy of the testbench that is
+not kept. ``scan_mode`` was held at 1, and ``core_rst_n`` was taken low
+across exactly one ``core_clk`` edge in each of the first 14 cycles after
+``reg_req`` rose. The first sweep cut a write of LOAD_DATA_HIGH at INDEX 5,
+after which word 1 must keep its value and INDEX must read 0 or 1. The
+second cut a read of LOAD_DATA_LOW at INDEX 5 that a ``cfg_clk`` reset
+withdrew, with ``cfg_clk`` at 1.2 ns, after which a read of LOAD_DATA_HIGH
+must return 0 or the high half of word 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core reset
+     - No mutant
+     - Mutant 29
+     - Mutant 30
+   * - one edge, ``scan_mode`` 1
+     - passed
+     - failed at 1 of 14 offsets
+     - failed at 1 of 14 offsets
+   * - 32 cycles, ``scan_mode`` 1
+     - passed
+     - passed
+     - passed
+   * - one cycle, ``scan_mode`` 0
+     - passed
+     - passed
+     - passed
+
+Mutant 30 left INDEX at 2 and word 1 at ``000000a500000000``, because the
+stray access and the replay were both performed. Mutant 29 returned
+``000000a5``, the high half of word 5. The expected values of that copy
+follow the functional rules, which the interface does not extend to
+``scan_mode`` at 1 or to a reset shorter than its minimum, so the copy did
+not become part of the testbench. Both mutants stay listed as survivors.
+
+``signoff run --only design,bench,coverage,mutants`` with the extended
+testbench (same RTL, so the same draw as in the release runs) passed all twelve runs in
+7.6 s of simulation on the machine it ran on, with the workload at 1,164
+cycles per query, 99.9% of lines and 99.2% of branches covered, and the
+mutants caught at 28 of 30 (one more proved equivalent) and 20 of 20. The
+two survivors are the same. ``test=core_reset`` now simulates 230 us
+instead of 206 us. ``signoff run --only gatesim`` with this testbench on run
+17's synthesized and final netlists passed 24 of 24 items.
 
 In the first full sign-off (run 06, layout of commit 5d5bf8c with the
 testbench of commit 1e257b9), every run passed on the synthesized and the

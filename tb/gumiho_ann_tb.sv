@@ -826,9 +826,10 @@ module gumiho_ann_tb;
     configure(BUDGET, intended_budget);
   endtask
 
-  // a table-load access (write or read of LOAD_DATA_HIGH) cut by a core reset in each core_clk cycle: it is
-  // performed once, before the reset or after it, so INDEX counts it at most once and only when it is performed
-  // after the reset, and the table holds the written word exactly where that one access put it
+  // a table-load access cut by a core reset in each core_clk cycle: a read of LOAD_DATA_LOW, a read of
+  // LOAD_DATA_HIGH or a write of LOAD_DATA_HIGH. It is performed once, before the reset or after it, so INDEX
+  // counts it at most once and only when it is performed after the reset, and the table holds the written word
+  // exactly where that one access put it
   task automatic sweep_load_transfer();
     localparam int WORD = 5;
     logic [63:0] saved [2];
@@ -842,8 +843,10 @@ module gumiho_ann_tb;
     logic [31:0] ctrl_before;
     bit done;
     bit write;
+    bit read_low;
     bit after_release;
     int span;
+    string access;
     realtime release_time;
 
     while (restoring) @(posedge cfg_clk);
@@ -854,16 +857,18 @@ module gumiho_ann_tb;
     saved[0] = table_word(1'b0, 0);
     saved[1] = table_word(1'b0, WORD);
 
-    for (int kind = 0; kind < 2; kind++) begin
-      write = kind == 1;
+    for (int kind = 0; kind < 3; kind++) begin
+      read_low = kind == 0;
+      write = kind == 2;
+      access = read_low ? "read of LOAD_DATA_LOW" : write ? "write of LOAD_DATA_HIGH" : "read of LOAD_DATA_HIGH";
       for (int offset = 0; offset <= span; offset++) begin
-        low = 32'h5A00_0000 + 32'(2 * offset + kind);
-        high = 32'hA500_0000 + 32'(2 * offset + kind);
+        low = 32'h5A00_0000 + 32'(3 * offset + kind);
+        high = 32'hA500_0000 + 32'(3 * offset + kind);
         select(1'b0, WORD);
         if (write) write_register(LOAD_DATA_LOW, low);
-        else read_register(LOAD_DATA_LOW, data);
+        else if (!read_low) read_register(LOAD_DATA_LOW, data);
         fork
-          register_access(write, LOAD_DATA_HIGH, high, data, done);
+          register_access(write, read_low ? LOAD_DATA_LOW : LOAD_DATA_HIGH, high, data, done);
           begin
             @(posedge reg_req);
             wait_core(offset);
@@ -875,15 +880,23 @@ module gumiho_ann_tb;
         if (!done) fail("table-load access lost in a core reset");
         after_release = access_ack_time >= release_time;
 
+        // performed before the reset the read returns word WORD and the reset clears the held half, after it
+        // the read returns word 0 and holds its high half, and the next access reads that half
+        if (read_low) begin
+          read_register(LOAD_DATA_HIGH, high_read);
+          word = after_release ? saved[0] : {32'h0, saved[1][31:0]};
+          if ({high_read, data} != word) begin
+            fail($sformatf("read of LOAD_DATA_LOW cut by a core reset %0d cycles in, then of LOAD_DATA_HIGH, returns %016h, expected %016h",
+                           offset, {high_read, data}, word));
+          end
+        end
+
         // INDEX restarts at 0 in the reset and counts only an access performed after it
-        expected_select = after_release ? 32'h1 : 32'h0;
-        expect_register(LOAD_SELECT, expected_select, '1,
-                        $sformatf("after a core reset %0d cycles into a %s of LOAD_DATA_HIGH", offset,
-                                  write ? "write" : "read"));
-        if (!write) begin
+        expected_select = (after_release || read_low) ? 32'h1 : 32'h0;
+        expect_register(LOAD_SELECT, expected_select, '1, $sformatf("after a core reset %0d cycles into a %s", offset, access));
+        if (!write && !read_low) begin
           // performed before the reset it returns the high half of word WORD, after it the cleared half
-          word = table_word(1'b0, WORD);
-          if (data != (after_release ? 32'h0 : word[63:32])) begin
+          if (data != (after_release ? 32'h0 : saved[1][63:32])) begin
             fail($sformatf("read of LOAD_DATA_HIGH cut by a core reset %0d cycles in returns %08h", offset, data));
           end
         end
@@ -894,8 +907,8 @@ module gumiho_ann_tb;
         read_register(LOAD_DATA_HIGH, high_read);
         word = (write && after_release) ? {high, 32'h0} : saved[0];
         if ({high_read, low_read} != word) begin
-          fail($sformatf("centroid word 0 reads %016h after a core reset %0d cycles into a %s of LOAD_DATA_HIGH, expected %016h",
-                         {high_read, low_read}, offset, write ? "write" : "read", word));
+          fail($sformatf("centroid word 0 reads %016h after a core reset %0d cycles into a %s, expected %016h",
+                         {high_read, low_read}, offset, access, word));
         end
         select(1'b0, WORD);
         read_register(LOAD_DATA_LOW, low_read);
@@ -904,8 +917,8 @@ module gumiho_ann_tb;
         // write acknowledged after the release may also have reached word WORD
         word = (write && !after_release) ? {high, low} : saved[1];
         if ({high_read, low_read} != word && !(write && after_release && {high_read, low_read} == {high, low})) begin
-          fail($sformatf("centroid word %0d reads %016h after a core reset %0d cycles into a %s of LOAD_DATA_HIGH, expected %016h",
-                         WORD, {high_read, low_read}, offset, write ? "write" : "read", word));
+          fail($sformatf("centroid word %0d reads %016h after a core reset %0d cycles into a %s, expected %016h",
+                         WORD, {high_read, low_read}, offset, access, word));
         end
 
         // the table as loaded again
