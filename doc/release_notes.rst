@@ -70,7 +70,8 @@ against the committed views.
      - 1% or 2 ps
      - within 1.17 ps; insertion within 0.7 ps
 
-Two own checks fail and stand in ``signoff/pending``. Correlation reads
+Release 1.1 is not signed off, because two own checks fail. Both stand
+in ``signoff/pending``. Correlation reads
 24.8% of nets and 26.7% of endpoints on run 17's layout, lower than the
 35.3% and 59.9% on run 13's, to which the layer values were fitted. The
 lane register spread is wider than each lane's channel on every lane.

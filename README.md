@@ -20,9 +20,10 @@ corner.
 
 The RTL was frozen at commit dcdb5a4; since commit 17d6a4e the branch
 heap's and k-best list's entries are declared as packed arrays, with the
-same function, so that synthesis keeps the RTL's register names. The block
-passes sign-off at release 1.1, but two targets that own checks measure
-are not met: correlation and the lane register spread.
+same function, so that synthesis keeps the RTL's register names. Release
+1.1 is not signed off. The `signoff` command passes on its layout, but two
+targets that the project's own checks measure are not met: correlation
+and the lane register spread.
 
 Release 1.0 is made from the layout of run 13, `make signoff
 SIGNOFF_RECORD=--record NUM_CORES=12` at commit b61d6ba from an empty build
