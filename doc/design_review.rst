@@ -445,7 +445,11 @@ in the last column; a case whose run is still to come says so.
        their channels during global placement meet it, but the placer
        does not converge, the SRAM output and leaf bus nets grow longer,
        and the block misses the placement margin or, at a smaller placer
-       step, the global route's, so the flow does not fence them. On run 17's routed layout the SRAM output nets are 6%
+       step, the global route's, so the flow does not fence them. Holding
+       the table read-back in the middle of the block as well (trials V12
+       and V13) lets the placer converge, but the read-back then runs long
+       or draws the bank outputs across the columns, and global route did
+       not clear its overflow. On run 17's routed layout the SRAM output nets are 6%
        shorter than in run 13, with no detour.
      - runs/lane_channels.rst, runs/17_signoff.rst (``make
        risk-nets``); fault ``lane_registers_moved``

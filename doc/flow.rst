@@ -291,8 +291,11 @@ which removes the regions, places the block again without them when
 the leaf register and its word select out of the regions.
 ``LANE_FENCE_READBACK=1`` adds to each lane the loads of its banks' outputs
 that take nothing from another lane, the first cells of the table
-read-back among them. The trials and
-their cost are in the record of the lane channels.
+read-back among them. ``central`` does the same and also holds the table
+read-back registers of ``u_registers``, with the cells that feed only them,
+in a box of 16 by 40 um in the middle of the central channel. ``sink`` holds
+that box without joining the first read-back cells to the lanes. The trials
+and their cost are in the record of the lane channels.
 
 ``flow/scan_stitch.tcl`` (``POST_GLOBAL_PLACE_TCL``) stitches the chains on
 the globally placed cells. It sorts the scan flops by the clock port that

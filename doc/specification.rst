@@ -570,11 +570,13 @@ channel. The floorplan check measures it on the placed database. No
 placement of the flow meets it, because the global placer puts each lane
 where the query words, the leaf words and the k-best list pull it, and the
 192 read data bits of its column do not hold it there. Lanes fenced in
-their channels during global placement meet it, but the placer then does
-not converge, the read data nets and the leaf bus grow longer, and the
-block misses the placement margin or, at a smaller placer step, the global
-route's (run record of the lane channels). The rule therefore stays unmet, and the flow does not fence
-the lanes.
+their channels during global placement meet it, but the read data nets and
+the leaf bus grow longer, and the block misses the placement margin or the
+global route's. The table read-back, which takes a word from any of the
+twelve banks into the register unit in one cycle, then either runs long
+or draws the read data across the columns (run record of the lane
+channels). The rule therefore stays unmet, and the flow does not fence the
+lanes.
 
 Rows keep 2 um from each macro edge. A channel is at least 14 um wide or
 closed, so that each row segment holds its tap cells. The 2.16 um gaps

@@ -145,7 +145,7 @@ if {$fence_mode eq "datapath"} {
 # first read-back cells
 # a load of a lane's bank output that takes nothing from another lane joins
 # the lane (LANE_FENCE_READBACK=1)
-if {[info exists ::env(LANE_FENCE_READBACK)] && $::env(LANE_FENCE_READBACK) eq "1"} {
+if {[info exists ::env(LANE_FENCE_READBACK)] && $::env(LANE_FENCE_READBACK) in {1 central}} {
   set joined 0
   foreach lane {0 1 2 3} {
     foreach bank_index {0 1 2} {
@@ -183,11 +183,77 @@ if {[info exists ::env(LANE_FENCE_READBACK)] && $::env(LANE_FENCE_READBACK) eq "
   puts "lane fences: $joined read-back cells joined their lanes"
 }
 
+# read-back registers in the middle
+# With LANE_FENCE_READBACK=central or sink, the table read-back registers and
+# the cells whose loads are all among them take a box in the middle of the
+# central channel, cut out of the regions of lanes 1 and 2. Only central also
+# joins the first read-back cells to their lanes.
+set central_ly [expr {([$core yMin] + [$core yMax]) / 2 - 20 * $dbu}]
+set central_uy [expr {([$core yMin] + [$core yMax]) / 2 + 20 * $dbu}]
+set central_lx [expr {$middle - 8 * $dbu}]
+set central_ux [expr {$middle + 8 * $dbu}]
+set central [expr {[info exists ::env(LANE_FENCE_READBACK)] && $::env(LANE_FENCE_READBACK) in {central sink}}]
+if {$central} {
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_registers\.(access_rdata|read_high_q)} [plain_name $inst]]} {
+      set ::member($inst) 4
+      lappend queue $inst
+    }
+  }
+  while {[llength $queue]} {
+    set next {}
+    foreach inst $queue {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+        foreach driver [[$iterm getNet] getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set source [$driver getInst]
+          set master [$source getMaster]
+          if {([info exists ::member($source)] && $::member($source) ne "-") || [$master isSequential] || [$master getType] eq "BLOCK"} continue
+          set lane [load_lane $source]
+          if {$lane ne "4"} continue
+          set ::member($source) 4
+          lappend next $source
+        }
+      }
+    }
+    set queue $next
+  }
+  set region [odb::dbRegion_create $block lane_fence_readback]
+  odb::dbBox_create $region $central_lx $central_ly $central_ux $central_uy
+  set group [odb::dbGroup_create $region lane_fence_readback]
+  set count 0
+  set area 0.0
+  foreach inst [array names ::member] {
+    if {$::member($inst) ne "4"} continue
+    $group addInst $inst
+    $region addInst $inst
+    incr count
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+  puts [format "read-back fence: x %.2f to %.2f um, y %.2f to %.2f um, %d cells, %.0f um2" \
+    [expr {$central_lx / double($dbu)}] [expr {$central_ux / double($dbu)}] \
+    [expr {$central_ly / double($dbu)}] [expr {$central_uy / double($dbu)}] $count $area]
+}
+
 # regions
 foreach lane {0 1 2 3} {
   lassign $fence_x($lane) lx ux
   set region [odb::dbRegion_create $block lane_fence_$lane]
-  odb::dbBox_create $region $lx [$core yMin] $ux [$core yMax]
+  if {$central && $lane in {1 2}} {
+    odb::dbBox_create $region $lx [$core yMin] $ux $central_ly
+    odb::dbBox_create $region $lx $central_uy $ux [$core yMax]
+    if {$lane == 1} {
+      odb::dbBox_create $region $lx $central_ly $central_lx $central_uy
+    } else {
+      odb::dbBox_create $region $central_ux $central_ly $ux $central_uy
+    }
+  } else {
+    odb::dbBox_create $region $lx [$core yMin] $ux [$core yMax]
+  }
   set group [odb::dbGroup_create $region lane_fence_$lane]
   set count 0
   set area 0.0

@@ -236,6 +236,23 @@ database, 3 threads, without the flow's repair.
      - 45,115 (after detailed placement)
      - 71,531 (after detailed placement)
      - 0, 943,054
+   * - V12, V11 with the read-back registers in the middle
+     - lane 0 61.8 to 75.8, every lane within its bound
+     - converged, 0.0996
+     - -361.5 / -4.7
+     - 738,185
+     - 49,349
+     - 76,256
+     - not run
+   * - V13, V10 with the whole read-back cone in the middle
+     - lane 0 61.4 to 75.8, every lane within its bound
+     - converged, 0.0998
+     - -267.6 / +113.7
+     - 680,768
+     - 64,905
+     - 73,357
+     - flow's global route stopped, 298 to 700 overflowed edges after 162
+       extra iterations
    * - V4, V1 placed again without fences
      - lane 0 13.9 to 105.0, lane 3 78.3 to 226.5
      - converged, 0.0995
@@ -343,13 +360,58 @@ the channels. The path itself was not reported.
 
 V11 (``LANE_FENCE_READBACK=1`` with V10's settings) also fences the 705
 loads of the bank outputs that take nothing from another lane, the first
-read-back cells among them. Its global placement is the only fenced one
+read-back cells among them. Its global placement is the first fenced one
 that converged (overflow 0.0999 at iteration 9,976), and the SRAM output
 nets come down to 45,115 um of HPWL, 13% over run 17's. But the read-back
 now runs from four channels to ``u_registers``: after detailed placement
 the worst endpoint is ``u_registers.access_rdata[1]`` at -517.2 ps, and the
 placement repair ends at +71.1 ps against the +120 ps margin. V11 was
 stopped after placement.
+
+In V10 and V11 the table read-back registers of ``u_registers``
+(``access_rdata`` and ``read_high_q``) stood in the east band at x 209 to
+227 um, against 175 to 184 um in run 17. V12 (``LANE_FENCE_READBACK=central``
+with V10's settings) keeps V11's lane members and holds those 64 registers,
+with the 408 cells that feed only them, in a box of 16 by 40 um in the
+middle of the central channel. Global placement converged (0.0996 at
+iteration 9,023) and every lane meets the bound, but the placement repair
+ended at -4.7 ps, again on the read-back (``u_registers.access_rdata[5]``).
+The read-back multiplexer is synthesized as a chain of and-or gates that
+takes one bank after another. On the path from lane 0's bank 0 the chain's
+cells stand at x 64, 97, 7, 122, 35, 185 and 118 um, 603 um of travel in x,
+against 119 um from west to east in run 17, where the same path has
++314.7 ps. A chain cell that takes the banks of two lanes belongs to no
+lane, and the exclusive regions keep it out of every channel.
+
+V13 (``LANE_FENCE_READBACK=sink`` with V10's settings) leaves the first
+read-back cells out of the lanes and holds the whole read-back cone, 1,321
+cells, in the middle box. The same path then travels 30 um in x, with
++317.0 ps, and the worst read-back endpoint has +218.3 ps. Global placement
+converged without a revert (0.0998 at iteration 4,278), every lane meets
+the bound, and the placement repair ended at +113.7 ps against +120 ps. The
+one endpoint short of the margin is ``m_axi_arvalid``, reached from the
+core reset synchronizer through an AOI21xp5 whose output has a slew of
+792 ps into a long wire, a path outside the lanes. The SRAM output nets are
+63% longer than run 17's (64,905 um), because every bank output now drives
+a lane cell in its channel and a read-back cell in the middle box.
+
+V13 went on with ``make global-route NUM_CORES=8`` (the global-route stage
+on 8 threads, as for V10) and V10's other settings. The clock tree stage ended at +120.3 ps setup and +20.0 ps hold,
+with 9,090 hold buffers (run 17: 5,692). Global route did not converge. It
+was stopped after 162 extra iterations against overflow (run 17: 88, V10:
+71), when the congestion reports of its last round still listed 298 to 700
+overflowed edges, 92 to 99% of them horizontal. In the report at iteration
+15 of that round, 459 of the 490 edges lie over the columns of lanes 0 and
+1 (x 40 to 60 and 80 to 100 um), among the outputs of lane 0's banks
+(``u_centroid_store.g_lane[0].g_bank[1].u_bank.read_data[54]`` and others),
+which now cross the columns on their way to the middle box.
+
+The table read-back takes a word from any of the twelve banks into
+``u_registers`` in one cycle. With the lanes held in their channels, its
+cells either stand outside the channels, and the read-back path runs long
+(V10, V12), or stand in one place, and the bank outputs cross the columns
+to reach it (V13). Neither meets every stage margin, so the flow stays as
+it is and the lane register spread stays open.
 
 The picture shows run 17's placed block on the left and V1's on the right,
 with the lanes' registers in red, orange, blue and green (``python3
@@ -370,7 +432,9 @@ was not refined.
 The fenced candidates were judged after placement and by a plain global
 route. Only V10 went on through the clock tree and the flow's global
 route, and none through detailed route. V11's HPWL figures are those of its
-detailed placement, before the placement repair. V1 to V3 ran a first copy of the fence script, patched into
+detailed placement, before the placement repair. V12 was stopped after
+placement, and V13 during the flow's global route, both built on 8
+threads. V1 to V3 ran a first copy of the fence script, patched into
 the clones by hand. V4 ran the committed scripts through ``make place
 LANE_FENCES=all LANE_FENCE_RELEASE=1``, and its fenced global placement
 ended at the same iteration, overflow and HPWL as V1's (iteration 2327,

@@ -71,7 +71,7 @@ figures unless another run is named.
 | clock slew at register pins | 60 ps at TT | passes; port skew 37.0 ps (run 17) | met |
 | clock slew at every tree pin | 70 ps at every corner and mode | 65.4 ps at SS on `core_clk`, 48.6 ps on `cfg_clk` (run 17, `make clock_slew`) | met |
 | slew and capacitance | Liberty and sign-off limits | passes at every corner (run 17) | met |
-| lane register spread | each lane's 10th to 90th percentile within its channel and 8 um | lane 0 from x 13.3 to 111.9 um against 58.6 to 78.6 um, every lane over (run 17); met by lanes fenced in global placement, which miss the placement margin (trial V1) or the global route's (trial V10), runs/lane_channels.rst | open |
+| lane register spread | each lane's 10th to 90th percentile within its channel and 8 um | lane 0 from x 13.3 to 111.9 um against 58.6 to 78.6 um, every lane over (run 17); met by lanes fenced in global placement, which miss the placement margin (trials V1, V12, V13) or the global route's (V10, and V13's did not converge), runs/lane_channels.rst | open after the recorded attempts |
 | SLVT share | at most 32% | 0.42% (run 17) | met |
 | scan chains flushed | every chain | 9 of 9 on the final netlist (run 17) | met |
 | four-state reset simulation | no unknown control output | pass on the synthesized and the final netlist (run 17) | met |
@@ -104,8 +104,14 @@ placer does not converge and the SRAM output nets grow 37% and the leaf bus
 about four-fold. At the flow's placer step the placed block misses the
 placement margin (+103.4 ps against +120). At a smaller step (trial V10) it
 meets the placement and clock-tree margins but misses the global route's
-(+20.6 ps against +35), on the table read-back path. The floorplan and flow
-of run 17 stay (runs/lane_channels.rst, runs/17_signoff.rst).
+(+20.6 ps against +35), on the table read-back path. That path takes a word
+from any of the twelve banks into `u_registers` in one cycle. Holding its
+cells in the middle of the block as well (trials V12 and V13) lets the
+placer converge, but either the read-back runs across the block several
+times (-4.7 ps after placement) or the bank outputs cross the columns to
+it, and global route did not clear its overflow after 162 extra
+iterations. The floorplan and flow of run 17 stay (runs/lane_channels.rst,
+runs/17_signoff.rst).
 
 ## Layout of the repository
 
