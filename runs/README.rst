@@ -233,6 +233,33 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0 (118 iterations)
      - 
      - 
+   * - `lane_channels <lane_channels.rst>`_ (V1)
+     - 96fde88, run 17's netlist, lanes fenced in global placement
+     - placement
+     - +103.4
+     - 
+     - 
+     - 391 edges in a plain global route
+     - 
+     - 
+   * - `lane_channels <lane_channels.rst>`_ (V10)
+     - 5c2fa97, V1 at a placer step of 1.0
+     - global route (8 threads)
+     - +20.58
+     - 
+     - +20.00
+     - 0 (71 iterations)
+     - 
+     - 
+   * - `lane_channels <lane_channels.rst>`_ (V13)
+     - dc1b1dc (its fence script), V10 with the read-back cone in the middle
+     - global route, stopped
+     - +113.7 after placement
+     - 
+     - +20.0 after the tree
+     - 298 to 700 edges after 162 iterations
+     - 
+     - 
    * - `repeatable_build <repeatable_build.rst>`_
      - ba0233c (global route stage rerun twice from run 13's tree)
      - global route

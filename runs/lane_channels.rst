@@ -391,13 +391,14 @@ converged without a revert (0.0998 at iteration 4,278), every lane meets
 the bound, and the placement repair ended at +113.7 ps against +120 ps. The
 one endpoint short of the margin is ``m_axi_arvalid``, reached from the
 core reset synchronizer through an AOI21xp5 whose output has a slew of
-792 ps into a long wire, a path outside the lanes. The SRAM output nets are
+792 ps into the buffer beside it, a path outside the lanes. The SRAM output nets are
 63% longer than run 17's (64,905 um), because every bank output now drives
 a lane cell in its channel and a read-back cell in the middle box.
 
 V13 went on with ``make global-route NUM_CORES=8`` (the global-route stage
-on 8 threads, as for V10) and V10's other settings. The clock tree stage ended at +120.3 ps setup and +20.0 ps hold,
-with 9,090 hold buffers (run 17: 5,692). Global route did not converge. It
+on 8 threads, as for V10) and V10's other settings. The clock tree stage
+ended at +120.3 ps setup and +20.0 ps hold, with 9,090 hold buffers (run
+17: 5,692). Global route did not converge. It
 was stopped after 162 extra iterations against overflow (run 17: 88, V10:
 71), when the congestion reports of its last round still listed 298 to 700
 overflowed edges, 92 to 99% of them horizontal. In the report at iteration
