@@ -32,9 +32,11 @@ which compared release 1.0's views. Run 17's LEF and models were committed
 at commit 8699004. The release run, ``signoff run signoff/gumiho_ann.toml
 --release`` at that commit on run 17's layout, ended SIGNOFF PASS with 31
 checks passed, ``rebuilt`` 4 of 4 and every planted fault caught (14 of
-14). Run 17b, the same command from an empty build at the same thread
-count, gave the same final layout and ended SIGNOFF PASS with 29 checks passed, with ``rebuilt`` passing
-against the committed views.
+14). It ended the same at commits d0784b5 and dc1b1dc. Since 8699004
+they change documents, trial options of the flow, the fault
+``weak_clock_buffer`` and the testbench's core-reset sweep. Run 17b, the same command from an empty build at the
+same thread count, gave the same final layout and ended SIGNOFF PASS with
+29 checks passed, with ``rebuilt`` passing against the committed views.
 
 .. list-table::
    :header-rows: 1

@@ -201,6 +201,17 @@ minutes::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS gumiho_ann: 31 passed; not applicable: frozen, antenna, levels
 
+It was made a third time at commit dc1b1dc, with the testbench's table
+sweep extended by a read of LOAD_DATA_LOW cut by a core reset, the fence
+trials V12 and V13 recorded, and the same layout, in 31 minutes::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 348 s
+    PASS  gatesim      24 of 24 items passed, 1114 s
+    PASS  faults       14 of 14 items passed, 532 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gumiho_ann: 31 passed; not applicable: frozen, antenna, levels
+
 Run 17b: the same command from an empty build
 -----------------------------------------------
 

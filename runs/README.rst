@@ -314,6 +314,15 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 0
      - 13,189 cells without the SRAMs
+   * - `17_signoff <17_signoff.rst>`_ (release run, third)
+     - dc1b1dc (signoff --release on run 17's layout, extended testbench)
+     - SIGNOFF PASS, 31 passed, faults 14 of 14
+     - +45.7 (sign-off, func SS)
+     - 0.0
+     - +11.5 (sign-off, FF)
+     - 0
+     - 0
+     - 13,189 cells without the SRAMs
    * - `17_signoff <17_signoff.rst>`_ (17b)
      - 5642007 (make signoff from an empty build, 6 threads)
      - GDS, full sign-off, SIGNOFF PASS, rebuilt 4 of 4; the same final layout as run 17

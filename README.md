@@ -48,7 +48,8 @@ which still compared release 1.0's views. Its views were committed at
 8699004, and the release run at that commit, `signoff run
 signoff/gumiho_ann.toml --release` on run 17's layout, ended SIGNOFF PASS
 with 31 checks passed and every planted fault caught. It did the same again
-at d0784b5, after the lane fence trials. Run 17b, the same
+at d0784b5, after the lane fence trials, and at dc1b1dc, with the
+extended testbench. Run 17b, the same
 command from an empty build at the same thread count, gave the same final
 layout and ended SIGNOFF PASS with 29 checks passed, with `rebuilt` passing against run 17's views. Two
 own checks still fail, correlation and the lane register spread. The table gives run 17's
@@ -57,7 +58,7 @@ figures unless another run is named.
 | Target (specification) | Limit | Figure, with its run | State |
 |---|---|---|---|
 | workload cycles per query | at most 1,176 | 1,164 (run 17) | met |
-| testbench runs | all pass | 16 of 16 on the RTL; gatesim 24 of 24 on both netlists (run 17) | met |
+| testbench runs | all pass | 16 of 16 on the RTL; gatesim 24 of 24 on both netlists (run 17, and the release run at dc1b1dc with the extended testbench) | met |
 | line and branch coverage | at least 90% | 99.9% and 99.2% (run 17) | met |
 | mutants caught | 85% and 70% | 93.3% (28 of 30) and 100% (run 17) | met; 2 survivors listed in doc/verification.rst with the reasoning that neither changes a port (not proved) |
 | cells | planned 102,000 in the limits, at most 1.5 times that (153,000) by sign-off's size check; the specification's estimate was about 51,000, corrected by the trial synthesis to 97,823 at four lanes | 98,341 synthesized, 94,605 without buffers and ties (the size check's count, run 17) | met |
@@ -83,8 +84,8 @@ figures unless another run is named.
 | static IR drop | 2% per rail | 1.46% VDD, 1.78% VSS (run 17) | met |
 | correlation | 95% within 10% wire, 15 ps slack | 24.8% of nets, 26.7% of endpoints (run 17); 35.3% and 59.9% on run 13's layout, to which the layer values were fitted | open after the recorded attempts |
 | hand-off views | checks pass | LEF, models within 1.17 ps at every corner, insertion within 0.7 ps (run 17); rebuilt 4 of 4 in the release run and in run 17b, a second build from an empty build folder | met |
-| sign-off | SIGNOFF PASS | release runs at 8699004 and d0784b5 on run 17's layout: SIGNOFF PASS, 31 passed; run 17 itself: 28 passed, failed: rebuilt (release 1.0's views, since committed) | met |
-| own checks' faults at release | every fault caught | 14 of 14 (release runs at 8699004 and d0784b5) | met |
+| sign-off | SIGNOFF PASS | release runs at 8699004, d0784b5 and dc1b1dc on run 17's layout: SIGNOFF PASS, 31 passed; run 17 itself: 28 passed, failed: rebuilt (release 1.0's views, since committed) | met |
+| own checks' faults at release | every fault caught | 14 of 14 (release runs at 8699004, d0784b5 and dc1b1dc) | met |
 
 Every miss stands in `signoff/pending` with its figure. Correlation of the
 global route's estimate with extraction stays open after the recorded
