@@ -123,11 +123,9 @@ module gumiho_ann #(
   logic [LANES-1:0]           leaf_word_valid;
   logic [LANES-1:0]           leaf_word_first;
   logic [LANES-1:0]           leaf_word_last;
-  logic [LANES*3-1:0]         leaf_word_index;
   logic [LANES*TAG_WIDTH-1:0] leaf_word_tag;
   logic [LANES*3-1:0]         leaf_query_index;
-  logic [LANES-1:0]           leaf_load;
-  logic [511:0]               leaf_data;
+  logic [LANES*64-1:0]        leaf_word;
 
   logic [LANES-1:0]           distance_valid;
   logic [LANES*32-1:0]        distance;
@@ -224,6 +222,7 @@ module gumiho_ann #(
   ) u_centroid_store (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .load_valid       (load_valid && !load_target),
     .load_write       (load_write),
     .load_index       (load_index),
@@ -238,6 +237,7 @@ module gumiho_ann #(
   gumiho_bucket_table u_bucket_table (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .load_valid       (load_valid && load_target),
     .load_write       (load_write),
     .load_index       (load_index[7:0]),
@@ -264,12 +264,10 @@ module gumiho_ann #(
       .word_first     (level_word_first[l] || leaf_word_first[l]),
       .word_last      (level_word_last[l] || leaf_word_last[l]),
       .word_source    (level_word_source[2*l+:2] | {2{leaf_word_valid[l]}}),
-      .word_index     (leaf_word_index[3*l+:3]),
       .word_tag       (level_word_tag[TAG_WIDTH*l+:TAG_WIDTH] | leaf_word_tag[TAG_WIDTH*l+:TAG_WIDTH]),
       .bank_data      (bank_data[192*l+:192]),
       .query_word     (query_word[64*l+:64]),
-      .leaf_load      (leaf_load[l]),
-      .leaf_data      (leaf_data),
+      .leaf_word      (leaf_word[64*l+:64]),
       .distance_valid (distance_valid[l]),
       .distance       (distance[32*l+:32]),
       .distance_tag   (distance_tag[TAG_WIDTH*l+:TAG_WIDTH])
@@ -368,12 +366,10 @@ module gumiho_ann #(
     .m_axi_rresp    (m_axi_rresp),
     .m_axi_rvalid   (m_axi_rvalid),
     .m_axi_rready   (m_axi_rready),
-    .leaf_load      (leaf_load),
-    .leaf_data      (leaf_data),
+    .leaf_word      (leaf_word),
     .word_valid     (leaf_word_valid),
     .word_first     (leaf_word_first),
     .word_last      (leaf_word_last),
-    .word_index     (leaf_word_index),
     .word_tag       (leaf_word_tag),
     .query_index    (leaf_query_index)
   );

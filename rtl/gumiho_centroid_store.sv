@@ -3,6 +3,7 @@ module gumiho_centroid_store #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 load_valid,
   input  logic                 load_write,
@@ -30,9 +31,6 @@ module gumiho_centroid_store #(
   logic [BANK_BITS-1:0] load_bank;
   logic                 load_in_range;
 
-  logic [LANES-1:0]             write_q;
-  logic [LANES*BANKS-1:0]       enable_q;
-  logic [LANES*8-1:0]           address_q;
   logic [63:0]                  write_data_q;
   logic                         read_high_bank_q;
   logic                         read_high_bank_data_q;
@@ -40,11 +38,14 @@ module gumiho_centroid_store #(
   logic                         load_read_data_q;
   logic                         load_in_range_q;
   logic                         load_in_range_data_q;
+  logic                         load_in_range_column_q;
   logic [LANE_BITS-1:0]         load_lane_q;
   logic [LANE_BITS-1:0]         load_lane_data_q;
+  logic [LANE_BITS-1:0]         load_lane_column_q;
   logic [BANK_BITS-1:0]         load_bank_q;
   logic [BANK_BITS-1:0]         load_bank_data_q;
-  logic [LANES*BANKS*64-1:0]    read_data;
+  logic                         column_valid_q;
+  logic [LANES*64-1:0]          column_data;
 
   logic [BANK_BITS-1:0] walker_bank;
 
@@ -58,81 +59,130 @@ module gumiho_centroid_store #(
 
   assign walker_bank = BANK_BITS'(read_word / 256);
 
-  // macro inputs
+  // shared access state
   // the walker reads the same word in every lane, and loads come only while the walker is idle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enable_q    <= '0;
-      write_q     <= '0;
-      load_read_q <= 1'b0;
+      load_read_q      <= 1'b0;
+      load_read_data_q <= 1'b0;
+      column_valid_q   <= 1'b0;
     end else begin
-      for (int l = 0; l < LANES; l++) begin
-        for (int b = 0; b < BANKS; b++) begin
-          if (read_valid)
-            enable_q[l*BANKS+b] <= walker_bank == BANK_BITS'(b);
-          else
-            enable_q[l*BANKS+b] <= load_valid && load_in_range && load_lane == LANE_BITS'(l) && load_bank == BANK_BITS'(b);
-        end
-        write_q[l] <= !read_valid && load_valid && load_write;
-      end
-      load_read_q <= !read_valid && load_valid && !load_write;
+      load_read_q      <= !read_valid && load_valid && !load_write;
+      load_read_data_q <= load_read_q;
+      column_valid_q   <= load_read_data_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      address_q[8*l+:8] <= read_valid ? read_word[7:0] : load_lane_word[7:0];
-    end
-    write_data_q          <= load_data;
-    read_high_bank_q      <= read_valid && walker_bank == BANK_BITS'(3);
-    read_high_bank_data_q <= read_high_bank_q;
-    load_lane_q           <= load_lane;
-    load_lane_data_q      <= load_lane_q;
-    load_bank_q           <= load_bank;
-    load_bank_data_q      <= load_bank_q;
-    load_read_data_q      <= load_read_q;
-    load_in_range_q       <= load_in_range;
-    load_in_range_data_q  <= load_in_range_q;
+    write_data_q           <= load_data;
+    read_high_bank_q       <= read_valid && walker_bank == BANK_BITS'(3);
+    read_high_bank_data_q  <= read_high_bank_q;
+    load_lane_q            <= load_lane;
+    load_lane_data_q       <= load_lane_q;
+    load_lane_column_q     <= load_lane_data_q;
+    load_bank_q            <= load_bank;
+    load_bank_data_q       <= load_bank_q;
+    load_in_range_q        <= load_in_range;
+    load_in_range_data_q   <= load_in_range_q;
+    load_in_range_column_q <= load_in_range_data_q;
   end
 
-  // banks
+  // columns
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [BANKS-1:0]    enable_q;
+    logic                write_q;
+    logic [7:0]          address_q;
+    logic [BANKS*64-1:0] read_data;
+    logic                column_load;
+    logic                column_clk;
+    logic [63:0]         column_q;
+
+    // bank access
+    // enable_q is high in the cycle before the edge at which its bank samples the access, so it
+    // also opens that bank's clock gate for exactly that edge
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        enable_q <= '0;
+        write_q  <= 1'b0;
+      end else begin
+        for (int b = 0; b < BANKS; b++) begin
+          if (read_valid)
+            enable_q[b] <= walker_bank == BANK_BITS'(b);
+          else
+            enable_q[b] <= load_valid && load_in_range && load_lane == LANE_BITS'(l) && load_bank == BANK_BITS'(b);
+        end
+        write_q <= !read_valid && load_valid && load_write;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      address_q <= read_valid ? read_word[7:0] : load_lane_word[7:0];
+    end
+
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      logic bank_clk;
+
+      gumiho_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable_q[b]),
+        .test_enable (scan_en),
+        .gated_clk   (bank_clk)
+      );
+
       gumiho_sram_256x64 u_bank (
-        .clk        (clk),
-        .enable     (enable_q[l*BANKS+b]),
-        .write      (write_q[l]),
-        .address    (address_q[8*l+:8]),
+        .clk        (bank_clk),
+        .enable     (enable_q[b]),
+        .write      (write_q),
+        .address    (address_q),
         .write_data (write_data_q),
-        .read_data  (read_data[64*(l*BANKS+b)+:64])
+        .read_data  (read_data[64*b+:64])
       );
     end
 
     // lane bank inputs
     // with four banks to a lane, banks 2 and 3 share the lane's third input
     if (BANKS == 4) begin : g_shared_input
-      assign bank_data[192*l+:128]     = read_data[64*(l*BANKS)+:128];
-      assign bank_data[192*l+128+:64]  = read_high_bank_data_q ? read_data[64*(l*BANKS+3)+:64]
-                                                               : read_data[64*(l*BANKS+2)+:64];
+      assign bank_data[192*l+:128]     = read_data[127:0];
+      assign bank_data[192*l+128+:64]  = read_high_bank_data_q ? read_data[255:192] : read_data[191:128];
     end else begin : g_direct_input
-      assign bank_data[192*l+:64*BANKS] = read_data[64*(l*BANKS)+:64*BANKS];
+      assign bank_data[192*l+:64*BANKS] = read_data;
       if (BANKS < 3) begin : g_unused_input
         assign bank_data[192*l+64*BANKS+:64*(3-BANKS)] = '0;
       end
     end
+
+    // column register
+    // it takes the read-back word as it leaves the bank, so that only this column's
+    // register travels to the register unit
+    assign column_load = load_read_data_q && load_lane_data_q == LANE_BITS'(l);
+
+    gumiho_clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      (column_load),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      column_q <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (load_bank_data_q == BANK_BITS'(b))
+          column_q <= read_data[64*b+:64];
+      end
+    end
+
+    assign column_data[64*l+:64] = column_q;
   end
 
   // read-back
   always_comb begin
     load_rdata = '0;
     for (int l = 0; l < LANES; l++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        if (load_in_range_data_q && load_lane_data_q == LANE_BITS'(l) && load_bank_data_q == BANK_BITS'(b))
-          load_rdata = read_data[64*(l*BANKS+b)+:64];
-      end
+      if (load_in_range_column_q && load_lane_column_q == LANE_BITS'(l))
+        load_rdata = column_data[64*l+:64];
     end
   end
 
-  assign load_rdata_valid = load_read_data_q;
+  assign load_rdata_valid = column_valid_q;
 
 endmodule

@@ -8,12 +8,10 @@ module gumiho_distance_lane #(
   input  logic                 word_first,
   input  logic                 word_last,
   input  logic [1:0]           word_source,
-  input  logic [2:0]           word_index,
   input  logic [TAG_WIDTH-1:0] word_tag,
   input  logic [191:0]         bank_data,
   input  logic [63:0]          query_word,
-  input  logic                 leaf_load,
-  input  logic [511:0]         leaf_data,
+  input  logic [63:0]          leaf_word,
   output logic                 distance_valid,
   output logic [31:0]          distance,
   output logic [TAG_WIDTH-1:0] distance_tag
@@ -117,9 +115,6 @@ module gumiho_distance_lane #(
   endfunction
 
   logic                       lane_clk;
-  logic                       leaf_clk;
-  logic [511:0]               leaf_register;
-  logic [63:0]                leaf_word;
   logic [63:0]                centroid_word;
   logic [DIMENSIONS-1:0][MAGNITUDE_WIDTH-1:0] query_magnitude;
   logic [DIMENSIONS-1:0][MAGNITUDE_WIDTH-1:0] centroid_magnitude;
@@ -184,26 +179,7 @@ module gumiho_distance_lane #(
     .gated_clk   (lane_clk)
   );
 
-  // leaf register
-  gumiho_clock_gate u_leaf_gate (
-    .clk         (clk),
-    .enable      (leaf_load | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (leaf_clk)
-  );
-
-  always_ff @(posedge leaf_clk) begin
-    leaf_register <= leaf_data;
-  end
-
-  // word select
-  always_comb begin
-    leaf_word = '0;
-    for (int w = 0; w < 8; w++) begin
-      leaf_word |= leaf_register[64*w +: 64] & {64{word_index == 3'(w)}};
-    end
-  end
-
+  // word source
   always_comb begin
     case (word_source)
       2'd0:    centroid_word = bank_data[63:0];

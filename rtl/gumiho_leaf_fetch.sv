@@ -28,12 +28,10 @@ module gumiho_leaf_fetch #(
   input  logic                       m_axi_rvalid,
   output logic                       m_axi_rready,
 
-  output logic [LANES-1:0]           leaf_load,
-  output logic [511:0]               leaf_data,
+  output logic [LANES*64-1:0]        leaf_word,
   output logic [LANES-1:0]           word_valid,
   output logic [LANES-1:0]           word_first,
   output logic [LANES-1:0]           word_last,
-  output logic [LANES*3-1:0]         word_index,
   output logic [LANES*TAG_WIDTH-1:0] word_tag,
   output logic [LANES*3-1:0]         query_index
 );
@@ -274,7 +272,6 @@ module gumiho_leaf_fetch #(
     capture_error_q <= m_axi_rresp != 2'b00;
   end
 
-  assign leaf_data  = capture_data_q;
   assign read_error = issue_q && capture_error_q;
 
   // descriptor issue
@@ -340,9 +337,32 @@ module gumiho_leaf_fetch #(
     assign query_index[3*l+:3]            = query_active_q[l] ? query_index_q[3*l+:3] : 3'd0;
   end
 
-  assign leaf_load  = leaf_load_q;
   assign word_valid = word_valid_q;
-  assign word_index = word_index_q;
+
+  // leaf registers
+  // they stand together under the read data pins, and each lane gets one 64-bit word a cycle
+  for (genvar l = 0; l < LANES; l++) begin : g_leaf
+    logic         leaf_clk;
+    logic [511:0] leaf_register;
+
+    gumiho_clock_gate u_leaf_gate (
+      .clk         (clk),
+      .enable      (leaf_load_q[l] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (leaf_clk)
+    );
+
+    always_ff @(posedge leaf_clk) begin
+      leaf_register <= capture_data_q;
+    end
+
+    always_comb begin
+      leaf_word[64*l+:64] = '0;
+      for (int w = 0; w < 8; w++) begin
+        leaf_word[64*l+:64] |= leaf_register[64*w+:64] & {64{word_index_q[3*l+:3] == 3'(w)}};
+      end
+    end
+  end
 
   // walker status
   assign fetch_idle      = !bucket_busy_q && tracker_count_q == '0 && !capture_full_q;
