@@ -473,3 +473,235 @@ in the last column; a case whose run is still to come says so.
        check's ceiling of 153,000, beside the specification's estimate and
        the trial synthesis.
      - README
+
+Release 1.2 findings
+--------------------
+
+Release 1.2 gives each SRAM its own clock gate, registers the table
+read-back at each column and moves the leaf registers into the leaf fetch.
+The plan's change was reviewed from the specification's requirements, the
+plan and the design as built, and found C1 to C4, which were fixed in the
+plan. The changed specification and interface document were then reviewed
+from the requirements and those two documents alone, by a reviewer who had
+no part in writing them, working concrete cases across ordinary operation,
+resets, scan and mode changes, and budgets. That review found D1 to D14.
+The RTL of release 1.2 is commit 5c72948. A check that has not yet been run
+on it says so in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - serious
+     - The floorplan check counted every register under a lane, and the
+       512-bit leaf register is about a third of them. Placed together
+       under the ``m_axi_rdata`` pins as in run 17 (x 67.7 to 113.8 um),
+       the leaf registers put lanes 0 and 1 past their upper bound and
+       lanes 2 and 3 past their lower one with the lanes fenced, and
+       fencing them as well made the leaf bus four times as long (trial
+       V1).
+     - The leaf registers, their gates and the word selects moved into the
+       leaf fetch, under the pins. The spread bound counts the registers of
+       ``g_lane[L].u_lane``, the pipeline from the source select onward, and
+       the specification gives the reason.
+     - floorplan check (lane spread on the ``g_lane[L].u_lane`` registers)
+       on the fenced placement, fault ``lane_registers_moved``; ``make
+       risk-nets`` against release 1.1. Not yet run.
+   * - C2
+     - serious
+     - The clock tree stage took every SRAM clock pin off its net and then
+       looked on that net for an ungated register leaf. Behind a gate the
+       net has no other load, so the stage stopped. Searching from the root
+       instead would have put each SRAM back on a buffer of its own and
+       left its gate driving nothing.
+     - A gated SRAM's pin stays on its gate, which takes the place of the
+       SRAM's leaf buffer, fed from the net of the nearest ungated leaf
+       buffer. A strong gate (about 38 ps and 44 ps of slew at SS into
+       25 fF) meets the 70 ps slew limit, which a mid-size gate misses.
+     - clock tree stage log; ``make clock_slew``; ``make clock_tree``
+       (insertion and skew at every flop and SRAM clock pin). Not yet run.
+   * - C3
+     - serious
+     - The lane fences took the registers of ``g_lane[i]`` and the cells
+       whose loads all lie in one lane. The column register, its select,
+       the bank gates and their enable registers met neither rule and could
+       stand only in the strip above the columns, 90 to 130 um from bank 0's
+       outputs. Trials V1 and V10 measured the effect (768 of 1,358 SRAM
+       output loads outside every fence, SRAM output HPWL 54,876 um against
+       run 17's 39,938 um).
+     - The column register and its gate, the bank gates and their enable
+       registers are built in the centroid store's per-lane generate and
+       join lane i's region.
+     - SRAM output HPWL at placement and ``make risk-nets`` on the routed
+       layout, against run 17. Not yet run.
+   * - C4
+     - minor
+     - With the lanes fenced, each lane's 64-bit leaf word runs from the
+       leaf registers to its channel, about 31,000 um over 256 nets against
+       release 1.1's 6,915 um of routed leaf bus. The risk-net measure
+       found the leaf bus from the pins, the capture register and the leaf
+       registers, so these nets were not counted.
+     - The leaf word nets join the leaf bus set of the risk-net measure,
+       which reports it against release 1.1.
+     - ``make risk-nets`` (leaf word nets in the leaf bus set). Not yet
+       run.
+   * - D1
+     - serious
+     - The power target of 55 mW stood beside an IR budget that sizes the
+       grid for 44.5 mW, which the RTL freeze named as a limit. On a grid
+       of the budget's 2.6 ohm, 55 mW gives about 17 mV (2.4%), and the IR
+       table kept the old outline's density and a count of 15 pads for
+       each rail.
+     - The 44.5 mW is the plan's sizing figure. The 2% limit is checked by
+       sign-off's ir check at the workload's measured power, which release
+       1.1 met at 78.78 mW (1.46% on VDD, 1.78% on VSS). The table is
+       recomputed on the pinned die (1.1 W/mm2, 15 VDD and 12 VSS pads).
+     - sign-off power and ir checks on the release 1.2 layout. Not yet
+       run.
+   * - D2
+     - moderate
+     - In shift every SRAM gate is open while the bank enable, write and
+       address registers hold chain bits, so shift and capture write table
+       words and the views drive unknown read data. Nothing told software
+       that the tables do not survive scan, or that the power-up reset
+       order holds when leaving it.
+     - No design change. The interface leaves both tables and every SRAM's
+       read data undefined after scan mode, to be loaded again, and applies
+       the power-up reset order when leaving it. The bank enable registers
+       take the core reset on the ungated clock.
+     - ``make scan_flush`` and ``make reset_sim``, not yet run on release
+       1.2; the specification and the interface document
+   * - D3
+     - moderate
+     - The Clock tree section said that an SRAM gate adds no level but not
+       how. A tree builder that balances the gate's clock input with the
+       flops puts each SRAM pin one gate delay late, about 358 ps of
+       insertion and 114 ps of skew at SS, and release 1.1's skew margin is
+       no basis for the changed sinks.
+     - The flow holds the gated SRAMs and their gates off the tree builder,
+       then feeds each gate from the net of the nearest ungated leaf buffer
+       and places it at its SRAM's clock pin. The tree stage lists the 13
+       SRAM pins against the flops at SS and FF, and release 1.1's measured
+       insertion and skew are given.
+     - as C2. Not yet run.
+   * - D4
+     - moderate
+     - The lane regions had neither a type nor an extent. Over the full
+       core height they take the strip above the channels, where run 17
+       placed most of the leaf registers (over the lane 0 and 1 channels).
+       Stopped at the north strip, they would be 75 to 85% full.
+     - The regions are exclusive, used in global placement only, over the
+       full core height and between each lane's column and its neighbour
+       in x. The leaf registers and the leaf fetch stay free outside them,
+       and the areas are left to the build record.
+     - ``flow/lane_fences.tcl``; floorplan check on the fenced placement,
+       not yet run
+   * - D5
+     - moderate
+     - Each lane's leaf word now comes from the north strip, up to about
+       265 um away, and meets the source select and decode in the same
+       cycle, with no timing budget. A word index kept in the lane would
+       travel north first and double the route.
+     - The word index is made in the leaf fetch, so only the 64-bit word
+       travels, unregistered. The path has the register-to-register share
+       of about 900 ps at SS (specification, section Leaf word path), and
+       its 256 nets count with the leaf bus in the risk-net measure.
+     - ``make stage_margins`` and sign-off slack on the release 1.2 layout;
+       ``make risk-nets``. Not yet run.
+   * - D6
+     - minor
+     - The register port gave about 3 ``cfg_clk`` and 3 ``core_clk`` cycles
+       for an access and 7 ``core_clk`` cycles for a read-back. At the
+       specified periods both acknowledges usually reach the ``cfg_clk``
+       synchronizer at the same edge, so a test of the stated delay would
+       fail a correct design.
+     - The acknowledge is given in ``cfg_clk`` cycles, at the third edge
+       after the request is sampled. The read-back's 4 extra cycles are
+       given in ``core_clk``, and its acknowledge comes at the same edge or
+       one cycle later.
+     - the read-back bench ``tests/gumiho_ann_readback_tb.sv``, acknowledge
+       time test. Not yet run.
+   * - D7
+     - minor
+     - The ``cfg_clk`` reset length was derived from the core lowering its
+       acknowledge about 5 ns after the request fell. A read-back taken just
+       before still completes and can raise the acknowledge for one
+       ``core_clk`` cycle, up to about 10 ns after the fall.
+     - The specification states the case and its figure. The 4-cycle
+       minimum holds, because the requester ignores the acknowledge for far
+       longer.
+     - the read-back bench's reset tests, not yet run;
+       ``test=cfg_reset,seed=3``, passed at 5c72948
+   * - D8
+     - minor
+     - A read-back replayed after a core reset reads centroid word 0,
+       because INDEX and TARGET are reset, and only the write case was
+       stated. A table check that met a core reset compared against word 0.
+     - The interface gives the read cases (LOAD_DATA_LOW returns word 0's
+       low half and holds its high half, LOAD_DATA_HIGH returns 0 and sets
+       INDEX to 1), and a check restarts from LOAD_SELECT.
+     - the read-back bench's reset tests, not yet run;
+       ``test=core_reset,seed=2``, passed at 5c72948
+   * - D9
+     - minor
+     - The fabric latency tolerance of about 24 cycles came from the
+       Lp = 4 build. At the implemented Lp = 6 (1,164 cycles) the bound
+       holds only to about 20, and the figure was tied to commit b263994.
+     - The tolerance is given at Lp = 6, about 20 cycles, and the 1,164
+       cycles were measured again at 5c72948.
+     - ``test=workload`` at 5c72948 (1,164 cycles a query)
+   * - D10
+     - minor
+     - SRAM paths gave the bank read path's 740 ps to the route, source
+       select, decode and subtraction, while the stage table puts the
+       differences in stage 2.
+     - SRAM paths follows the stage table (route, source select and
+       decode).
+     - the specification
+   * - D11
+     - minor
+     - The read-back select had five sources under the name four-way
+       select, and neither the column gates' enable nor the walker's source
+       for a bucket entry was given. Column gates opened at every level, or
+       a walker read through the column register, would cost power or a
+       cycle.
+     - A four-way select of the column registers is followed by the top
+       level's choice between the store and the bucket table. A column gate
+       opens only at the read-back's data valid stage for its own column,
+       and the walker reads the bucket SRAM directly.
+     - the specification
+   * - D12
+     - minor
+     - No area of the release 1.1 or 1.2 RTL was given against the stop at
+       one point over 53% of the pinned core, and the two figures given
+       (22,383 and 21,827 um2) lie past it.
+     - The Outline section gives both as the stop counts them: 53.08% for
+       release 1.1 and 53.43% for 5c72948, against 54%.
+     - trial synthesis of 5c72948; the size check, not yet run
+   * - D13
+     - minor
+     - The insertion estimate took 250 um for the longest route. On the
+       pinned core the north corners of the bands lie about 285 um from the
+       pin, about nine stages and 360 ps at the section's own figures,
+       over the 350 ps cap.
+     - The estimate is redone on the pinned core, and release 1.1's
+       measured insertion (up to 332.4 ps at SS) is the basis.
+     - the specification; ``make clock_tree`` on release 1.2, not yet run
+   * - D14
+     - minor
+     - The saving rests on the 13 gated SRAM clock nets carrying the
+       workload's activity. A power check that carried the clock's activity
+       through the gates would report about release 1.1's 78.78 mW for a
+       correct design.
+     - The specification names the nets, which keep their names through
+       synthesis. The power check simulates the final netlist on the
+       workload run, and the build record gives their toggle rates beside
+       the SRAM view energy.
+     - the specification; sign-off power check on the release 1.2 layout,
+       not yet run

@@ -263,8 +263,9 @@ The configuration bus drives the port as a four-phase handshake on
      - ``reg_req`` rises with ``reg_we``, ``reg_addr`` and ``reg_wdata``, which
        stay stable until ``reg_ack`` has been seen
    * - acknowledge
-     - ``reg_ack`` is high for one cycle, about 3 ``cfg_clk`` and 3
-       ``core_clk`` cycles after the request is sampled
+     - ``reg_ack`` is high for one cycle, from the third ``cfg_clk`` edge
+       after the one that samples the request. A table read-back (a read of
+       LOAD_DATA_LOW) can take one cycle more.
    * - read data
      - ``reg_rdata`` is valid in the cycle of ``reg_ack`` and 0 otherwise
    * - release
@@ -437,7 +438,12 @@ The chip's test controller drives ``scan_mode`` and ``scan_en`` to 1 in
 shift and holds both at 0 in functional mode. With ``scan_mode`` at 1 the
 reset synchronizers pass the reset pins straight through, so the tester
 controls both resets, and it holds them high while the chains shift. All
-clock gates are open while ``scan_en`` is 1.
+clock gates are open while ``scan_en`` is 1, the SRAMs' included.
+
+Shift and capture leave both tables and the read data of every SRAM
+undefined. Before the block is used in functional mode again, the test
+controller asserts both resets in the order of power-up (``cfg_rst_n`` low
+before ``core_rst_n`` is released), and software loads both tables again.
 
 Both clocks run at 100 MHz (10 ns) in shift, and the tester must drive
 them in phase. The shift constraints give them the same waveform and time

@@ -378,9 +378,17 @@ acknowledge, so a request held high after its acknowledge is not repeated.
 ``reg_rdata`` is valid in the cycle in which ``reg_ack`` is high, and reads 0
 after a write.
 
-The access crosses to ``core_clk`` and is performed there exactly once. The
-acknowledge comes about 3 ``cfg_clk`` cycles and 3 ``core_clk`` cycles after the
-request is sampled.
+The access crosses to ``core_clk`` and is performed there exactly once. A
+performed read of LOAD_DATA_LOW, which reads a table word, completes in
+``core_clk`` 4 cycles later than any other access. A refused read of
+LOAD_DATA_LOW and every read of LOAD_DATA_HIGH take the time of any other
+access.
+
+At the specified clock periods ``reg_ack`` rises at the third ``cfg_clk``
+edge after the edge that samples the request. The 4 extra ``core_clk``
+cycles of a table read-back usually end before the ``cfg_clk`` edge that
+samples the acknowledge, so the ``reg_ack`` of a read-back rises at the same
+edge as that of any other access, or one cycle later.
 
 Registers
 ~~~~~~~~~
@@ -485,11 +493,12 @@ holds dimensions ``8w`` to ``8w + 7`` of centroid slot ``s = 16 * group + member
 0 to 3071. The bucket table has words 0 to 255.
 
 A write of LOAD_DATA_LOW holds bits 31:0. A write of LOAD_DATA_HIGH stores
-{written data, held bits 31:0} at INDEX of the TARGET table and advances
-INDEX by 1. A read of LOAD_DATA_LOW reads the word at INDEX, returns its bits
-31:0 and holds bits 63:32. A read of LOAD_DATA_HIGH returns the held bits and
-advances INDEX by 1. INDEX wraps from 4095 to 0. A read of LOAD_SELECT
-returns the current INDEX and TARGET.
+{written data, held bits 31:0} at INDEX of the TARGET table and advances INDEX
+by 1. A read of LOAD_DATA_LOW reads the word at INDEX, returns its bits 31:0
+and holds bits 63:32. A performed read of LOAD_DATA_LOW is acknowledged later
+than other accesses (see Register port). A read of LOAD_DATA_HIGH returns the
+held bits and advances INDEX by 1. INDEX wraps from 4095 to 0. A read of
+LOAD_SELECT returns the current INDEX and TARGET.
 
 These four accesses are load accesses. A load access is performed only while
 CTRL.ENABLE is 0 and STATUS.BUSY is 0, and while INDEX is within its table
@@ -543,7 +552,8 @@ for at least 4 ``cfg_clk`` cycles. Either may be asserted at any time,
 independently of the other and of any transfer. At power-up, ``cfg_rst_n``
 must be low before ``core_rst_n`` is released, because until the ``cfg_clk``
 side has been reset its request level is unknown and the core could perform
-a random register access.
+a random register access. The same order applies when leaving scan mode
+(see Scan).
 
 A core reset empties both query buffers, drops a result packet in progress,
 ends any search, and sets every register to its reset value, INDEX and the
@@ -561,8 +571,10 @@ second time. The requester sees the reset about two ``cfg_clk`` cycles after
 ``core_rst_n`` falls. An access whose acknowledge reaches it first is complete,
 and the reset then clears its effect like that of any earlier write. Because the reset clears INDEX, TARGET and the held halves, a
 replayed write of LOAD_DATA_HIGH stores {data, 0} in word 0 of the centroid
-store. A load that meets a core reset must therefore be repeated from its
-first word.
+store. A replayed read of LOAD_DATA_LOW returns bits 31:0 of centroid word 0
+and holds its bits 63:32, and a replayed read of LOAD_DATA_HIGH returns 0 and
+sets INDEX to 1. A load or a check of a table that meets a core reset must
+therefore be started again with a write of LOAD_SELECT, from its first word.
 
 The core takes a pending access as soon as its own reset has ended. For a
 write that sets CTRL.ENABLE, whose request was sampled on ``cfg_clk`` before
@@ -589,3 +601,13 @@ In the ``shift`` mode (``scan_en`` and ``scan_mode`` at 1) both clocks run at
 1. With ``scan_mode`` at 1 the reset synchronizers pass their reset pin
 straight through, so the tester controls both resets. Both resets are held high
 while the chains shift, and are driven only between patterns.
+
+With ``scan_mode`` at 1 no port follows its protocol. The chip holds
+``reg_req`` and ``s_query_tvalid`` low and ignores every output while
+``scan_mode`` is 1, and asserts both resets before the block is used in
+functional mode again, in the order of power-up: ``cfg_rst_n`` is low before
+``core_rst_n`` is released (see Resets).
+
+Shift and capture clock the SRAMs with whatever the chains hold, so after
+scan mode the contents of both tables and the read data of every SRAM are
+undefined. Both tables must be loaded again before the first query.

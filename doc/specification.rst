@@ -36,15 +36,18 @@ query ends.
        selection for each lane
    * - centroid store
      - ``gumiho_centroid_store``
-     - 12 banks, three for each lane, and the load write path
+     - 12 banks, three for each lane, with their enable registers and clock
+       gates, the load write path and the table read-back through a column
+       register for each lane
    * - bucket table
      - ``gumiho_bucket_table``
      - one bank holding the first descriptor index and the count of each of
-       the 256 buckets
+       the 256 buckets, with its enable register, clock gate and column
+       register
    * - distance lanes
      - ``gumiho_distance_lane``
      - ``LANES`` copies (4), each taking one 64-bit word (8 dimensions) per
-       cycle from one of its banks or its leaf register and giving an FP32
+       cycle from one of its banks or from its leaf word and giving an FP32
        squared L2 distance
    * - branch heap
      - ``gumiho_branch_heap``
@@ -56,7 +59,8 @@ query ends.
    * - leaf fetch
      - ``gumiho_leaf_fetch``
      - AXI4 read master (AR and R channels), R register, leaf capture
-       register and issue of descriptors to the lanes
+       register, a 512-bit leaf register with its clock gate and word select
+       for each lane, and issue of descriptors to the lanes
    * - k-best list
      - ``gumiho_kbest_list``
      - 16 sorted entries of {FP32 distance, 24-bit ID}, one insertion per
@@ -160,6 +164,114 @@ The register block performs this mapping on loads and read-back, and
 software does not see ``LANES``. The bucket table holds bucket ``j`` at
 address ``j``.
 
+Centroid store
+--------------
+
+The store's cells that serve one column are built in its per-lane generate
+``u_centroid_store.g_lane[L]`` (``L`` 0 to 3): the three banks, their enable
+registers and clock gates, and the column register with its own clock gate.
+The banks stand in lane ``L``'s column, and the other cells are placed in
+the lane's channel with the lane (see Macros, channels and bands). The
+four-way select of the table read-back stands outside the generate, with
+the load registers that all columns share. The bucket table is built the
+same way around its one bank, and its enable register, gates and column
+register are placed in the east band beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Centroid bank ``B`` of lane ``L`` (``B`` 0 to 2)
+     - Bucket table
+   * - SRAM
+     - ``u_centroid_store.g_lane[L].g_bank[B].u_bank.u_macro``
+     - ``u_bucket_table.u_bank.u_macro``
+   * - clock gate
+     - ``u_centroid_store.g_lane[L].g_bank[B].u_gate.u_icg``
+     - ``u_bucket_table.u_gate.u_icg``
+   * - enable register
+     - ``u_centroid_store.g_lane[L].enable_q[B]``
+     - ``u_bucket_table.enable_q``
+   * - column register (64 bits)
+     - ``u_centroid_store.g_lane[L].column_q``, one for the three banks
+     - ``u_bucket_table.column_q``
+   * - column register gate
+     - ``u_centroid_store.g_lane[L].u_column_gate``
+     - ``u_bucket_table.u_column_gate``
+
+Bank enables and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 13 SRAMs is clocked through its own clock gate. The gate's
+enable is the bank's enable register, which also drives the SRAM's ``ce``
+pin. The register is set for each access of its bank (a lane's read, a table
+load or a table read-back) and is high in the cycle before it, the cycle
+that ends with the edge at which the SRAM samples the access, so the gate
+passes exactly that edge. The enable path therefore starts at a register and
+is timed against the gate's own clock arrival. The enable registers run on
+the ungated ``core_clk`` and take the core reset synchronously, so they are
+0 after a core reset.
+
+In functional mode an SRAM receives no clock edge between accesses, and its
+read data hold the last word read. The SRAM view drives unknown read data
+after an edge with ``ce`` low, and in functional mode no such edge reaches
+it. In shift mode every SRAM gate is open (see Modes and scan). The gates
+are there for power, because the SRAM view charges its energy at every
+clock edge that reaches it. At the workload a centroid bank's read enable
+was high for only 0.3 to 4.6% of the search in release 1.1 (see Power at
+the workload).
+
+Table read-back
+~~~~~~~~~~~~~~~
+
+A performed read of LOAD_DATA_LOW reads one word of a table. The register
+unit (``u_registers``) sends the read on the table port, and the bank's
+enable register and address register take it. In the cycle after the
+bank's read, as the word leaves the SRAM, the column register of that lane
+takes the addressed bank's word. Its gate opens only in that cycle, when the
+read-back's data valid stage (``load_read_data_q``) is high and the
+addressed lane is its own, and never for a lane's read. In the next cycle
+the store's four-way select passes the addressed column's register on, and
+the top level chooses between the store and the bucket table
+(``table_rdata_valid``) for the register unit, which keeps bits 31:0 as
+read data and holds bits 63:32 for LOAD_DATA_HIGH. The bucket table's
+read-back passes its own column register, whose gate opens at the bucket
+table's own data valid stage, so a read-back of either table takes the same
+time. The walker reads the bucket SRAM's read data directly, and the column
+registers serve the read-back only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` cycle
+     - Table read-back
+   * - ``t``
+     - the access is seen by the register unit
+   * - ``t + 1``
+     - the read is on the table port
+   * - ``t + 2``
+     - the bank's enable register is high, and the SRAM samples the read at
+       the end of the cycle
+   * - ``t + 3``
+     - the word leaves the SRAM and the column register takes it
+   * - ``t + 4``
+     - the four-way select and the choice between the tables pass the
+       column register to the register unit
+   * - ``t + 5``
+     - the access is complete
+
+Any other access, a refused LOAD_DATA_LOW read and every read of
+LOAD_DATA_HIGH included, is complete at ``t + 1``. The register port's
+figures are given in the interface document, section Register port.
+
+The read-back is registered at each column so that only the 64 bits of one
+register beside each column travel to the register unit. A select of any of the
+twelve banks in one cycle would either run across the block or draw the
+bank outputs across the lane columns. The valid stages of the read-back
+are reset by the core reset, so a core reset abandons a read-back in
+flight, and the access is performed again once the core has left reset
+(see Resets).
+
 Search and pipeline
 -------------------
 
@@ -172,12 +284,12 @@ Level evaluation
 
 A group is evaluated by all lanes in lockstep. Each lane reads its four
 centroids of the group one after the other, one word per cycle, so a level
-takes 32 cycles. The bank address is registered at the macro, and the read
-data reaches the lane in the next cycle together with the matching query
-word from the query buffer. One cycle after the last distance of the group,
-the argmin chooses the nearest member, the lower member index winning a tie.
-The 15 other members are pushed to the heap at one a cycle. A pop waits until
-the last of them has entered.
+takes 32 cycles. The bank address and enable are registered at the macro,
+and the read data reaches the lane in the next cycle together with the
+matching query word from the query buffer. One cycle after the last distance
+of the group, the argmin chooses the nearest member, the lower member index
+winning a tie. The 15 other members are pushed to the heap at one a cycle. A
+pop waits until the last of them has entered.
 
 Distance lane
 ~~~~~~~~~~~~~
@@ -191,7 +303,7 @@ to its registered FP32 distance. It is 6.
    * - Stage
      - Work
    * - 1
-     - source select (bank 0, 1, 2 or leaf register), E4M3 decode of both
+     - source select (bank 0, 1, 2 or leaf word), E4M3 decode of both
        operands
    * - 2
      - eight 20-bit differences
@@ -206,9 +318,9 @@ to its registered FP32 distance. It is 6.
    * - 6
      - rounding to FP32, NaN and zero cases
 
-The pipeline registers are clocked through the lane's clock gate, which is
-open while a word enters or any stage holds a valid vector. The leaf register
-has its own gate, opened by a descriptor load.
+The pipeline registers (``g_lane[L].u_lane``) are clocked through the
+lane's clock gate, which is open while a word enters or any stage holds a
+valid vector.
 
 A new vector can start in the cycle after the last word of the previous one.
 
@@ -219,10 +331,20 @@ The chosen bucket's entry is read from the bucket table, and its descriptors
 are requested from ``DESC_BASE + 64k`` in INCR bursts of up to 16 beats of 64
 bytes. Each beat is one descriptor. It passes the R register and the leaf
 capture register and is then issued to the lanes in turn, starting with lane
-0. A lane loads the descriptor into its 512-bit leaf register and works
-through it in 8 cycles. Lanes start 2 cycles apart, so one descriptor is
-scanned every 2 cycles and the distances leave the lanes in scan order. Reads
-for the next bucket can be issued while the current one is being scanned.
+0. The leaf fetch keeps one 512-bit leaf register for each lane
+(``u_leaf_fetch.g_leaf[L].leaf_register``), placed with the others under the
+``m_axi_rdata`` pins, and loads the lane's descriptor into it through the
+register's own clock gate (``u_leaf_fetch.g_leaf[L].u_leaf_gate``). The
+lane works through the descriptor in 8 cycles. In each of them the leaf
+fetch's word select sends the lane one 64-bit word
+(``leaf_word[64*L+:64]``), chosen by the lane's word index. The word indices
+follow the fixed schedule of the scan and are made in the leaf fetch
+(``u_leaf_fetch.word_index_q``), so only the 64-bit word travels to each
+lane. It is not registered in the north strip, and it meets the lane's
+source select and decode in the cycle in which the lane takes it (see Leaf
+word path). Lanes start 2 cycles apart, so one descriptor is scanned every 2
+cycles and the distances leave the lanes in scan order. Reads for the next
+bucket can be issued while the current one is being scanned.
 
 A distance is registered next to the k-best list and inserted by a one-cycle
 compare and shift, so an insertion is visible two cycles after the distance
@@ -292,13 +414,15 @@ The figure is measured by the testbench run ``test=workload``, which prints
 ``FIGURE cycles_per_query`` as the cycles from the first accepted query beat
 to the last result beat, divided by 16 and rounded up. It includes the
 filling of the pipeline before the first query and its draining after the
-last. At Lp = 6 the run gives 1,164 cycles per query, 12 below the bound (run
-at commit b263994). Earlier builds gave 1,157 at Lp = 4 and 1,162 at Lp = 5.
+last. At Lp = 6 the run gives 1,164 cycles per query, 12 below the bound, at
+commit b263994 and again at the release 1.2 RTL (commit 5c72948). Earlier
+builds gave 1,157 at Lp = 4 and 1,162 at Lp = 5.
 
 The first descent of a query waits for the fabric once, so each cycle of
 fabric latency beyond 8 costs about one cycle per query. With the build at
-Lp = 4 a fabric latency of 20 cycles gave 1,169 and 40 cycles gave 1,189, so
-the bound holds for fabric latencies up to about 24 cycles.
+Lp = 4 a fabric latency of 20 cycles gave 1,169 and 40 cycles gave 1,189.
+At Lp = 6 the bound therefore holds for fabric latencies up to about 20
+cycles.
 
 Clocks, resets and modes
 ------------------------
@@ -341,10 +465,12 @@ Each domain has a reset synchronizer (``gumiho_reset_synchronizer``) that
 asserts asynchronously and releases on the second clock edge after its input
 rises. These two synchronizers contain the only asynchronous flops. The
 other flops that need a reset take it synchronously, because no ASAP7 scan
-flop has a reset pin, and each clock gate is held open while its domain is
-in reset so that the reset reaches the gated flops. Each valid and ready
-output and ``reg_ack`` is the AND of its register and the domain's
-synchronized reset, so none is high from the moment a reset input falls.
+flop has a reset pin, and the clock gate of every group of flops with a
+reset is held open while its domain is in reset, so that the reset reaches
+them. The SRAM gates and the column register gates are not held open, since
+nothing behind them takes a reset. Each valid and ready output and
+``reg_ack`` is the AND of its register and the domain's synchronized reset,
+so none is high from the moment a reset input falls.
 
 The requester on ``cfg_clk`` sees ``core_rst_n`` through a two-stage
 synchronizer (``gumiho_synchronizer``) with both edges synchronous to
@@ -364,8 +490,9 @@ ends, is specified in the interface document, section Resets. One
 consequence is worth stating here. After a core reset the requester repeats
 a pending access, and the core performs it with all registers at their reset
 values. A repeated ``LOAD_DATA_HIGH`` write therefore stores its data with a
-zero low half in word 0 of the centroid store, so a table load that meets a
-core reset must be repeated from its first word.
+zero low half in word 0 of the centroid store, and a repeated
+``LOAD_DATA_LOW`` read returns centroid word 0, so a table load or check
+that meets a core reset must be repeated from its first word.
 
 .. list-table::
    :header-rows: 1
@@ -391,11 +518,15 @@ because the synchronizer holds the reset for two more edges.
 
 The ``cfg_clk`` reset clears the request level at its first edge. The core
 sees the level low after its two synchronizer stages and lowers the
-acknowledge one cycle later, about 5 ns after the request fell. Four
-``cfg_clk`` cycles keep the requester in reset well beyond that, so that it
-cannot take the acknowledge of the abandoned access for a new one. For two
-more cycles after its reset the requester also sees the core in reset,
-because of the synchronizer's reset value.
+acknowledge one cycle later, about 5 ns after the request fell. A table
+read-back that the core has already taken is completed even when the
+request falls, 5 ``core_clk`` cycles after it was taken. If the core still
+sees the request high then, it raises the acknowledge for one ``core_clk``
+cycle (1.18 ns), so the acknowledge is low for good at most about 10 ns
+after the request fell. Four ``cfg_clk`` cycles keep the requester in reset
+well beyond that, so that it cannot take the acknowledge of the abandoned
+access for a new one. For two more cycles after its reset the requester
+also sees the core in reset, because of the synchronizer's reset value.
 
 Modes and scan
 ~~~~~~~~~~~~~~
@@ -419,17 +550,25 @@ Modes and scan
      - 10 ns
      - 10 ns
 
-Scan is full. Eight ``core_clk`` chains of 1,377 or 1,378 flops and one
-``cfg_clk`` chain of 84 flops are stitched by location after placement.
-Only the asynchronous flops of the two reset synchronizers are left out, and
-no chain ends on the first stage of a synchronizer. With ``scan_mode`` at 1
-the reset synchronizers pass their input straight through.
+Scan is full. Eight ``core_clk`` chains, equal in length within one flop,
+and one ``cfg_clk`` chain of 84 flops are stitched by location after
+placement. Only the asynchronous flops of the two reset synchronizers are
+left out, and no chain ends on the first stage of a synchronizer. With
+``scan_mode`` at 1 the reset synchronizers pass their input straight
+through.
 
-The 13 clock gates are the kit's ICG cell behind ``gumiho_clock_gate``: two
-for each lane (its pipeline and its leaf register), one for each
-query buffer half, the heap, the k-best list and the leaf capture register.
-Their test enable is ``scan_en``. The flow copies each gate near its
-registers before the clock tree is built.
+Every clock gate is the kit's ICG cell behind ``gumiho_clock_gate``.
+Register gates clock each lane's pipeline, each leaf register in the leaf
+fetch, each column register, each query buffer half, the heap, the k-best
+list and the leaf capture register. The 13 SRAM gates clock the 12 centroid
+banks and the bucket table (see Centroid store). The test enable of every
+gate is ``scan_en``, so in shift mode every gate is open and every flop and
+SRAM receives the shift clock. Shift and capture edges therefore reach the
+SRAMs with whatever enable, write and address bits the chains hold, and
+the interface document (section Scan) leaves both tables and every SRAM's
+read data undefined after scan mode. The flow copies each register gate
+near its registers before the clock tree is built. Each SRAM gate stays a
+single cell at its SRAM (see Clock tree).
 
 Floorplan
 ---------
@@ -446,24 +585,57 @@ core needs about 31,000 um2. At 3:2 this is a core of about 216 x 144 um.
 The trial synthesis gave 97,823 cells and 21,827 um2 with the SRAMs at four
 lanes, so the flow sizes the core from the synthesized area instead
 (``flow/outline.tcl``), with each plain flop counted at the area of its scan
-replacement. For the frozen RTL (see RTL freeze below) this is 22,383 um2,
-which gives a core of 253.584 x 168.480 um and a die of 257.904 x 172.800 um
-(44,566 um2), the outline limit. The flow pins a smaller core of 242.784 x
-162.000 um (die 247.104 x 166.320 um, 41,098 um2), whose views the chip
-places, and stops when the synthesized area would fill it more than one
+replacement. For the RTL first frozen (see RTL freeze below) this was 22,383
+um2, which gives a core of 253.584 x 168.480 um and a die of 257.904 x
+172.800 um (44,566 um2), the outline limit. The limit was fixed at that
+freeze and holds for every later one. The flow pins a smaller core of
+242.784 x 162.000 um (die 247.104 x 166.320 um, 41,098 um2), whose views the
+chip places, and stops when the synthesized area would fill it more than one
 point over the 53% target. The positions under Macros, channels and bands
 are those of the pinned core.
+
+The stop counts the cells and macros, each flop at scan area, together with
+the tap and end cap cells, so it lies at 54% of the pinned core's
+39,331 um2 (21,239 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Synthesized (um2)
+     - Flops at scan area (um2)
+     - Pinned core filled
+   * - releases 1.0 and 1.1 (commit 17d6a4e)
+     - 19,571
+     - 20,566
+     - 53.08%
+   * - release 1.2 (commit 5c72948, trial synthesis)
+     - 19,684
+     - 20,702
+     - 53.43%
 
 Signals route on M1 to M7. M8 and M9 carry only power.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit dcdb5a4, the last change to ``rtl/``. The
-outline above and every layout run from then on are built from it. A later
-change to the RTL needs a reason from a timing or sign-off report, a design
-review item or a failing test, and that reason is given in the commit and in
-the record of the run that shows it.
+The RTL was first frozen at commit dcdb5a4. Commit 17d6a4e declared the
+heap's and the k-best list's entries as packed arrays, so that synthesis
+keeps their register names, and releases 1.0 and 1.1 were built from that
+RTL. It was reopened for release 1.2 for two reasons from release 1.1's
+reports. At the workload the block drew 78.78 mW at the typical corner,
+31.4 mW of it in the SRAM views, which were clocked at every edge (see Power
+at the workload). No placement held the lanes in their channels with every
+stage margin met while the table read-back took a word from any of the
+twelve banks in one cycle (see Macros, channels and bands). The changes are
+the SRAM clock gates and the registered table read-back (see Centroid
+store), with the leaf registers moved into the leaf fetch. The RTL of
+release 1.2 is frozen at commit 5c72948, and every layout run of that
+release is built from it.
+
+A change to frozen RTL needs a reason from a timing or sign-off report, a
+design review item or a failing test, and that reason is given in the
+commit and in the record of the run that shows it.
 
 Macros, channels and bands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -498,7 +670,7 @@ clock trunk and the bank address buses.
    * - lane 0 channel
      - 58.62 to 78.62
      - 20.00
-     - lane 0
+     - lane 0, the centroid store's lane 0 cells
    * - lane 1 column (MY)
      - 78.62 to 95.34
      - 16.72
@@ -506,7 +678,7 @@ clock trunk and the bank address buses.
    * - lane 1 channel
      - 95.34 to 115.55
      - 20.21
-     - lane 1
+     - lane 1, the centroid store's lane 1 cells
    * - central channel
      - 115.55 to 131.55
      - 16.00
@@ -514,7 +686,7 @@ clock trunk and the bank address buses.
    * - lane 2 channel
      - 131.55 to 151.63
      - 20.08
-     - lane 2
+     - lane 2, the centroid store's lane 2 cells
    * - lane 2 column (R0)
      - 151.63 to 168.35
      - 16.72
@@ -522,7 +694,7 @@ clock trunk and the bank address buses.
    * - lane 3 channel
      - 168.35 to 188.35
      - 20.00
-     - lane 3
+     - lane 3, the centroid store's lane 3 cells
    * - lane 3 column (R0)
      - 188.35 to 205.07
      - 16.72
@@ -536,47 +708,84 @@ The band width is what remains of the pinned core's 242.784 um after four
 columns, four lane channels and the central channel,
 (242.784 - 4 x 16.72 - 4 x 20 - 16) / 2 = 39.95 um, less the snapping of
 the columns to the 0.432 um grid of sites and M5 tracks. Above the columns,
-a strip 31.7 um high holds the R register, the leaf capture register under
-the ``m_axi_rdata`` pins and the four lanes' leaf registers. The bucket
+a strip 31.7 um high holds the R register, the leaf capture register and the
+leaf fetch's four leaf registers under the ``m_axi_rdata`` pins. The bucket
 table stands in the north-east corner of the east band against the east
 edge, pins facing west, beside the leaf fetch. Its gap to the lane 3 column
 is 23.2 um.
 
-A lane is sized from its synthesized netlist (see Area budget). It holds
-1,835 to 1,862 um2 of cells after placement and timing repair, of which its
-512-bit leaf register takes 187 um2. A channel of 20 um, less the keep-outs
-of the columns beside it, gives a lane 2,750 to 3,050 um2 of rows over the
-core's full height of 162 um, so a lane fills its channel to 61 to 68%,
-about the placer's target density of 62%. Channels sized for the starting
-utilization of 53% would be about 24 um wide and leave bands of 32 um, which
-held the east band's units at about 65% and gave more congestion than the
-paired channels of the earlier floorplan. The west band holds about 990 um2
-(16% of its rows) and the east band about 2,590 um2 (about 50%, net of the
-bucket table), with the leaf fetch's 552 um2 in the north strip. The leaf
-bus stays in the north strip. The four lanes' leaf registers are placed
-together there, under the middle of the ``m_axi_rdata`` pins (x 67.7 to
-113.8 um, 10th to 90th percentile, in run 17's placement), and each passes
-one 64-bit word down to its lane.
+A lane is sized from its synthesized netlist (see Area budget). In run 13 a
+lane held 1,835 to 1,862 um2 of cells after placement and timing repair, of
+which its 512-bit leaf register took 187 um2. In this design the leaf
+register belongs to the leaf fetch, and the centroid store's cells of the
+lane are placed in the lane's channel. A channel of 20 um, less the
+keep-outs of the columns beside it, gives a lane 2,750 to 3,050 um2 of rows
+over the core's full height of 162 um, so run 13's lanes filled their
+channels to 61 to 68%, about the placer's target density of 62%. Channels
+sized for the starting utilization of 53% would be about 24 um wide and
+leave bands of 32 um, which held the east band's units at about 65% and gave
+more congestion than the paired channels of the earlier floorplan. The west
+band holds about 990 um2 (16% of its rows) and the east band about 2,590 um2
+(about 50%, net of the bucket table), with the leaf fetch in the north strip
+(552 um2 in run 13, before it took the leaf registers). The leaf bus stays
+in the north strip. The four leaf registers are placed together there,
+outside the lane regions (see below), and the leaf fetch sends each lane one
+64-bit leaf word a cycle down to its channel.
 
-Every lane's registers must stand beside its own column. The 10th to the
-90th percentile of their x positions must lie within the lane's channel,
-widened by 8 um on either side. A lane's channel runs from its column's pin
-edge to the next column or to the central channel. The 8 um is half the
-central channel, which lanes 1 and 2 may share with the clock trunk, and it
-is too little for a lane to reach across another lane's column. The rule
-keeps each column's read data routes, the long macro-to-lane routes where
-the estimates drift from extraction, within the lane's own column and
-channel. The floorplan check measures it on the placed database. No
-placement of the flow meets it, because the global placer puts each lane
-where the query words, the leaf words and the k-best list pull it, and the
-192 read data bits of its column do not hold it there. Lanes fenced in
-their channels during global placement meet it, but the read data nets and
-the leaf bus grow longer, and the block misses the placement margin or the
-global route's. The table read-back, which takes a word from any of the
-twelve banks into the register unit in one cycle, then either runs long
-or draws the read data across the columns (run record of the lane
-channels). The rule therefore stays unmet, and the flow does not fence the
-lanes.
+Every lane's pipeline must stand beside its own column. The floorplan check
+takes the registers of ``g_lane[L].u_lane``, which are the lane's pipeline
+from its source select onward, and the 10th to the 90th percentile of their
+x positions must lie within the lane's channel, widened by 8 um on either
+side. A lane's channel runs from its column's pin edge to the next column or
+to the central channel. The 8 um is half the central channel, which lanes 1
+and 2 may share with the clock trunk, and it is too little for a lane to
+reach across another lane's column. The rule keeps each column's read data
+routes, the long macro-to-lane routes where the estimates drift from
+extraction, within the lane's own column and channel. The floorplan check
+measures it on the placed database. The rule must be met together with
+every stage margin.
+
+The leaf registers are left out of the count because they are placed under
+the ``m_axi_rdata`` pins, so that the 512-bit leaf bus stays in the north
+strip, and not beside their lanes. Release 1.1's run 17 places the four of
+them together at x 67.7 to 113.8 um (10th to 90th percentile). They are
+about a third of a lane's registers, so with the lanes held in their
+channels they would pull lanes 0 and 1 past their upper bound and lanes 2
+and 3 past their lower one. Holding them in the lane channels instead made
+the leaf bus four times as long (run record of the lane channels).
+
+Each lane (``g_lane[L].u_lane``), together with the centroid store's cells of
+that lane (``u_centroid_store.g_lane[L]``) and the cells whose loads all lie
+in that lane, is held in a placement region of its own during global
+placement, because the 192 read data bits of a column alone do not hold a
+lane beside it against the pull of the query words, the leaf words and the
+k-best list. The regions are exclusive, so no other cell is placed in them,
+and they are removed after global placement. Each region runs over the
+core's full height (y 2.16 to 164.16 um), and in x from the lane's column to
+its neighbour. The regions of lanes 1 and 2 meet at the core's vertical
+midline, so each takes half of the central channel (``flow/lane_fences.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+   * - lane 0
+     - 58.62 to 78.62
+   * - lane 1
+     - 95.34 to 123.55
+   * - lane 2
+     - 123.55 to 151.63
+   * - lane 3
+     - 168.35 to 188.35
+
+The leaf registers and the rest of the leaf fetch are left free and are
+placed outside the regions, in the north strip over the four columns and at
+the north ends of the bands. The part of the strip above each channel
+belongs to its lane. The build record gives the cell area of each region
+and of the north strip. The column's read data stay in the channel. Only the
+column register's 64 bits leave it, for the four-way select and the register
+unit, and the lane's 64-bit leaf word enters it from the north strip.
 
 Rows keep 2 um from each macro edge. A channel is at least 14 um wide or
 closed, so that each row segment holds its tap cells. The 2.16 um gaps
@@ -626,11 +835,11 @@ M5 to M9. M5 straps cross each SRAM and connect to its M4 supply pins. Power
 enters at the chip's bumps, which are modelled as 16 um pads on a 50 um pitch
 for each rail (VDD and VSS). These pads, and not the strap ends, are the
 sources for the IR analysis. VDD pads are centred at (25 + 50i, 25 + 50j) um
-from the die's origin and VSS pads at (50 + 50i, 50 + 50j) um, 15 of each on
-the frozen outline. The M9 straps run at a pitch of 10.8 um, half that of M8,
-so that every pad covers at least one strap of its rail, and each pad feeds
-its rail's M9 straps at points 4 um apart under it
-(``scripts/bump_sources.tcl``).
+from the die's origin and VSS pads at (50 + 50i, 50 + 50j) um, which gives
+15 VDD pads and 12 VSS pads on the pinned die. The M9 straps run at a
+pitch of 10.8 um, half that of M8, so that every pad covers at least one
+strap of its rail, and each pad feeds its rail's M9 straps at points 4 um
+apart under it (``scripts/bump_sources.tcl``).
 
 Clock tree
 ~~~~~~~~~~
@@ -638,16 +847,47 @@ Clock tree
 The tree uses LVT buffers and inverters and the kit's LVT clock gates only.
 The trunk leaves the pin northwards in the central channel on M5 to M7 with
 double width and spacing, and branches east and west to the lane channels
-and bands. The SRAM clock pins are balanced on the same tree as the flops.
-The clock gates stand near their flops and drive the last levels, so that
-they replace a buffer level instead of adding one.
+and bands. The SRAM clock pins are on the same tree as the flops, at its
+leaf level. The register clock gates stand near their flops and drive the
+last levels, so that they replace a buffer level instead of adding one.
 
-The insertion delay is at most 350 ps to every flop and SRAM clock pin, and
-the skew is at most 80 ps. The longest route, from the pin to a north corner
-of a band, is about 250 um and needs about eight stages of buffers and gates.
-At about 40 ps per stage at the slow corner (``BUFx4`` LVT at 10 to 20 fF),
-the insertion delay is about 320 ps (estimate), so the tree is built against
-the slow corner with little margin to spare.
+Each SRAM's clock pin stays on the output of its own gate, which drives no
+other load. The flow holds the 13 gated SRAMs and their gates off the tree
+builder. Once the tree is built, it connects each gate's clock input to the
+net that feeds the nearest ungated leaf buffer and places the gate beside
+its SRAM's clock pin, as release 1.1 did with a leaf buffer for each SRAM.
+The gate thus takes the place of that leaf buffer and adds no level to the
+SRAM's clock path. It must be a strong gate (``ICGx8DC``), with about 38 ps
+of delay and 44 ps of slew at the slow corner into the 25 fF SRAM clock
+pin, against the clock slew limit of 70 ps. A mid-size gate gives about 65
+to 70 ps of slew there and does not meet the limit. The record of the tree
+stage lists the arrival at each of the 13 SRAM clock pins against that at
+the flops, at the slow and the fast corner.
+
+The insertion delay is at most 350 ps and the skew at most 80 ps at every
+flop and SRAM clock pin, at the slow and the fast corner. The farthest
+sinks stand at the north corners of the bands, about 121 um across and
+164 um up from the pin, or about 285 um of route. At about 31 um and 40 ps
+a stage at the slow corner (``BUFx4`` LVT at 10 to 20 fF), that is about
+nine stages and 360 ps, above the limit. The basis is therefore release
+1.1's measured tree on the same core, and the release 1.2 figures are given
+by its build record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.1, ``core_clk``
+     - Insertion delay (ps)
+     - Skew (ps)
+   * - slow corner
+     - 256.6 to 332.4
+     - 75.7
+   * - fast corner
+     - 170.2 to 213.9
+     - 43.7
+
+The tree is therefore built against the slow corner with little margin to
+spare.
 
 Timing budget
 -------------
@@ -719,11 +959,24 @@ and checks in place of the 10% for a typical-only view.
 
 The read path from a bank to the first lane stage therefore has about
 1176 - 35 - 327 - 45 (OCV) - 30 (setup) = 740 ps at the slow corner for the
-route from the macro pins, the source select, the decode and the
-subtraction. The SRAM inputs ask for 50 ps of setup and of hold in the
-typical view, so hold repair adds about five delay buffers to each of the 962
-SRAM inputs (74 for each macro). Figures that rest on the SRAM view are
-estimates.
+route from the macro pins, the source select and the decode. The SRAM
+inputs ask for 50 ps of setup and of hold in the typical view, so hold
+repair adds about five delay buffers to each of the 962 SRAM inputs (74 for
+each macro). Figures that rest on the SRAM view are estimates.
+
+Leaf word path
+~~~~~~~~~~~~~~
+
+Each lane's leaf word runs from the leaf registers in the north strip,
+through the word select, down to the lane's first stage, which can stand
+anywhere along the channel's 162 um. It starts at a flop, so it has the
+register-to-register share of about 900 ps at the slow corner (see Timing
+budget) for the word select, the route from the north strip, the source
+select and the decode, against the 740 ps in which a bank's read data take
+the same source select and decode. Like the column read data, the 256
+leaf word nets are long routes into the lanes where the estimates drift
+from extraction, and the flow's risk-net measure counts them with the leaf
+bus.
 
 Ports
 ~~~~~
@@ -776,7 +1029,10 @@ IR budget
 ---------
 
 The static drop is at most 2% of the supply on each rail, 14 mV at the
-typical 0.7 V, with 1.5 mW taken for each active SRAM.
+typical 0.7 V, with 1.5 mW taken for each active SRAM. The grid is sized
+from the plan's power figure below. Sign-off's ir check measures the drop at
+the workload's power with the specification's 1.5 mW for each SRAM,
+whatever that power is (see Power at the workload).
 
 .. list-table::
    :header-rows: 1
@@ -785,23 +1041,46 @@ typical 0.7 V, with 1.5 mW taken for each active SRAM.
      - Value
    * - 13 SRAMs at 1.5 mW
      - 19.5 mW
-   * - standard cells (estimate, until the workload activity is read)
+   * - standard cells (the plan's estimate)
      - 25 mW
-   * - total
+   * - total (the plan's figure)
      - 44.5 mW
-   * - power density over 216 x 144 um
-     - 1.4 W/mm2
+   * - power density over the pinned core
+     - 1.1 W/mm2
    * - current in each rail at 0.7 V
      - 64 mA
-   * - pads for each rail on a 50 um pitch
-     - about 12
+   * - pads on the pinned die
+     - 15 VDD, 12 VSS
    * - current for each pad
-     - about 5.3 mA
+     - about 4.2 mA on VDD, 5.3 mA on VSS
 
-A pad and the cells of its 50 x 50 um tile therefore allow about
+A VSS pad and the cells of its 50 x 50 um tile therefore allow about
 14 mV / 5.3 mA = 2.6 ohm of effective grid resistance, which the strap
 pitches on M5 to M9 are chosen to meet. The 2% covers the drop from the pads
 to the cells. The drop in the chip's own bumps and package lies outside it.
+At the workload's 78.78 mW, release 1.1's grid gave a drop of 1.46% on VDD
+and 1.78% on VSS.
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The block's target is at most 55 mW at the workload (testbench run
+``test=workload``) at the typical corner, as sign-off's power check gives it
+with 1.5 mW for each SRAM. The 44.5 mW of the IR budget is the plan's
+figure for sizing the grid and does not limit this power, because the drop
+limit is checked at the workload's measured power. The record of each build
+gives the power by group: the SRAM views' own energy, the SRAM basis of
+1.5 mW each, the clock tree, the registers and the other logic.
+
+An SRAM view charges its energy at every clock edge that reaches it, which
+is why each SRAM is clocked through its own gate (see Centroid store).
+Without those gates, release 1.1 drew 78.78 mW at the workload, of which
+31.4 mW was the SRAM views' own energy. The saving rests on the activity of
+the 13 gated clock nets, ``u_centroid_store.g_lane[L].g_bank[B].bank_clk``
+and ``u_bucket_table.bank_clk``, which keep these names through synthesis.
+The power check simulates the final netlist on the workload run, so these
+nets carry the simulated activity and not that of the clock. The record of
+each build gives their toggle rates next to the SRAM view energy.
 
 Area budget
 -----------
@@ -940,3 +1219,9 @@ placed ones scan flops and the placement's timing and hold repair.
      - 10,627
      - 12,030
      -
+
+These figures are those of the RTL of releases 1.0 and 1.1, in which each
+lane's leaf register (187 um2 placed) is counted with its lane. In this
+design it belongs to the leaf fetch, and the centroid store's cells of each
+lane are placed in that lane's channel. The run records give the areas of
+the design as built.

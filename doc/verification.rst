@@ -189,7 +189,9 @@ after one edge, which only a core reset across a single edge with
 ``scan_mode`` at 1 gives. Mutant 29 also needs a ``cfg_clk`` reset to
 withdraw the interrupted read before the core samples the request again,
 because otherwise the read is performed again at INDEX 0 and replaces the
-stray high half.
+stray high half. The interface (section Scan) now places ``scan_mode`` at 1
+outside every port protocol, so both survivors lie outside the function.
+They stay listed as survivors.
 
 ``test=core_reset`` was extended with the nearest case that the interface
 does define. The table-load sweep also cuts a read of LOAD_DATA_LOW at INDEX

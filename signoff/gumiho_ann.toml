@@ -12,6 +12,13 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
+# table read-back, its acknowledge, resets in it and the bank clock gates
+[[extra_bench]]
+top = "gumiho_ann_readback_tb"
+files = ["tb/gumiho_ann_tb_pkg.sv", "tb/gumiho_ann_tb_fabric.sv", "tb/gumiho_ann_tb_query_source.sv", "tb/gumiho_ann_tb_result_sink.sv", "tests/gumiho_ann_readback_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=readback", "+test=search_readback", "+test=reset_readback"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gumiho_ann.func.sdc"]
