@@ -84,8 +84,9 @@ configuration.
 
 Clock nets take only LVT cells. The tree builder is given ``BUFx4`` and the
 larger LVT buffers, with ``BUFx24`` at the root. The tree stage's pre hook
-adds a ``BUFx16f`` root buffer at each clock pin and sets the clock gates to
-``ICGx5``, and its post hook hangs each SRAM on a ``BUFx8``. The inverter,
+adds a ``BUFx16f`` root buffer at each clock pin and sets the register clock
+gates to ``ICGx5`` and the SRAM gates to ``ICGx8DC``, and its post hook feeds
+each SRAM gate from a register leaf's feed net. The inverter,
 gate and supply layer lists are written but read by no stage.
 
 ``set_rc.tcl`` is ``flow/layer_rc.tcl`` (or the platform's ``setRC.tcl``
@@ -336,16 +337,19 @@ change to them redoes no placement.
 
 ``flow/clock_tree.tcl`` (``PRE_CTS_TCL``) prepares the tree.
 
-- It disconnects the 13 SRAM clock pins, because the builder would put the
-  SRAMs on a macro tree of their own, clocked well ahead of the flops.
-- It sets all clock gates to ``ICGx5``. Synthesis leaves ``ICGx1``, whose
+- It holds the 13 SRAM clock gates off the builder by disconnecting their
+  ``CLK`` inputs, because the builder would put the SRAMs on a macro tree of
+  their own, clocked well ahead of the flops. Each SRAM clock pin stays on
+  its gate.
+- It sets the register clock gates to ``ICGx5`` and the SRAM gates to
+  ``ICGx8DC``. Synthesis leaves ``ICGx1``, whose
   slow branch the builder matches with delay buffers everywhere else.
 - It places a ``BUFx16f`` root buffer at each clock pin. The port's weak
   driver would otherwise pull a long wire to the tree: on run 13's layout
   the ``cfg_clk`` pin, which had none, reached its first tree buffer over
   79 um at 98 ps of slew at SS.
 - It sources ``flow/clock_gate_split.tcl``, which copies each clock gate
-  once for every ``GATE_GROUP_SIZE`` (160) of its flops, groups the flops by
+  once for every ``GATE_GROUP_SIZE`` (24 unless set) of its flops, groups the flops by
   location (k-means, seeded along the longer side), places each copy at its
   group's centre, and legalizes. In run 07 the 13 gates of the RTL became 68
   (55 copies). Without the split, the builder hung a subtree of several
@@ -363,9 +367,9 @@ slacks that the hook prints.
 
 ``flow/clock_tree_repair.tcl`` (``POST_CTS_TCL``) finishes the stage.
 
-- Each SRAM gets a ``BUFx8`` beside its clock pin, fed from the net that
-  feeds the nearest ungated register leaf buffer. The search stops at clock
-  gates, so no SRAM is clocked through a gate.
+- Each SRAM gate is connected to the net that feeds the nearest ungated
+  register leaf buffer and placed beside its SRAM's clock pin, in place of
+  that leaf buffer. The search stops at register clock gates.
 - The clock buffers and inverters are marked do-not-touch, so that repair
   cannot swap them to SLVT. The clock gates stay open to repair, so that their
   enable nets, which now reach every copy, can be buffered. No other gate
@@ -531,6 +535,107 @@ ORFS's final steps add fill, extract the block with OpenRCX into
 ``6_final.odb``, ``6_final.v`` and the merged ``6_final.gds``. ``make
 signoff`` builds a clean checkout of HEAD to this stage before it runs the
 project's checks and ``signoff``.
+
+Gated SRAM clocks and lane fences
+---------------------------------
+
+Every SRAM is clocked through its own clock gate, opened by its bank's
+enable register. ``flow/clock_tree.tcl`` finds each SRAM clock pin whose
+net is driven by a clock gate with no other load, holds that gate's ``CLK``
+input off the tree builder in place of the pin, and sets the gate to
+``ICGx8DC``. The sizing of the other gates to ``ICGx5`` and
+``flow/clock_gate_split.tcl`` leave these 13 gates alone.
+``flow/clock_tree_repair.tcl`` then connects each gate's ``CLK`` to the net
+that feeds the ungated leaf buffer nearest the SRAM clock pin, and places
+the gate beside the pin, so that the gate takes the place of the leaf buffer.
+An SRAM without a gate of its own still gets a ``BUFx8`` there.
+
+The gate drives only the 25 fF clock pin and a few um of wire. At SS, with
+40 ps of input slew and 26 fF of load, the kit's LVT Liberty gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Delay (ps)
+     - Output slew (ps)
+   * - ``ICGx5``
+     - 56.4
+     - 67.6
+   * - ``ICGx6p67DC``
+     - 39.5
+     - 49.6
+   * - ``ICGx8DC``
+     - 36.8
+     - 42.3
+
+``ICGx5`` would leave no room under the 70 ps clock slew limit. On the tree
+of a trial build of the release 1.2 RTL with the lanes fenced (placement
+parasitics), the 13 SRAM clock pins arrive within the flops' range at both
+corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SRAM clock pins (ps)
+     - Flop clock pins (ps)
+     - Insertion, skew (ps)
+   * - SS
+     - 307.4 to 339.2
+     - 273.3 to 343.3
+     - 343.3, 70.1
+   * - FF
+     - 198.1 to 224.4
+     - 180.4 to 225.0
+     - 225.0, 44.7
+
+The worst clock slew of that tree at SS is 66.5 ps, at the ``CLK`` pin of
+the gate of lane 1's bank 0, whose feed net also serves lane 2's bank 0.
+
+With ``LANE_FENCES`` set, lane L's region also takes the registers and
+clock gates of ``u_centroid_store.g_lane[L]`` (the bank enable registers
+and gates, the address registers, and the column register and its gate),
+with the cells that feed only them. The leaf fetch's registers and clock
+gates, and every cell that takes only them, stay free (2,976 registers and
+gates and 3,673 cells on the release 1.2 netlist). The word selects are
+among those cells, and each feeds one lane alone, so the load rule would
+otherwise draw it into that lane. The lanes hold no leaf register any more, so ``datapath`` holds the
+same cells as ``all``, and ``LANE_FENCE_READBACK`` is not needed.
+
+The lane register spread of the floorplan check counts the registers and
+the clock gate of ``g_lane[L].u_lane``, 866 a lane. On the release 1.2
+netlist that is exactly what the former pattern ``g_lane[L].*`` took, and on
+release 1.1 that pattern also took the lane's 512 leaf registers and its
+leaf gate.
+
+``make risk-nets`` finds the leaf bus on the netlist. It takes each net
+from the capture register to the leaf registers, through the inverter
+behind each scan flop's ``QN`` and any repair buffers, and each leaf word
+net from a word select (logic that the leaf registers feed and the banks do
+not) to a source select (where the two meet). Before, it took only the
+nets that the capture register drives, which end at those inverters. On
+run 17's routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - All: nets, routed
+     - Over 20 um: nets, routed, on M4 to M7
+     - Routed over half-perimeter, median and 90th percentile
+   * - SRAM outputs to the lanes
+     - 832, 40,760 um
+     - 593, 38,182 um, 58.4%
+     - 1.00 and 1.05
+   * - capture register to leaf registers
+     - 1,243, 28,103 um
+     - 399, 21,930 um, 75.3%
+     - 1.02 and 1.09
+   * - leaf words
+     - 798, 9,673 um
+     - 146, 7,282 um, 76.0%
+     - 1.01 and 1.17
 
 Per-layer R and C
 -----------------

@@ -125,9 +125,15 @@ proc location_groups {sinks count} {
   return $groups
 }
 
+# the SRAMs' own gates stay whole and off the tree builder, and
+# flow/clock_tree_repair.tcl joins them to the register tree
+set sram_gates {}
+foreach entry $::sram_clock_gates {
+  dict set sram_gates [lindex $entry 0] 1
+}
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $sram_gates [$inst getName]]} {
     lappend gates $inst
   }
 }
@@ -215,7 +221,7 @@ detailed_placement
 set leaves 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match ICG* $name] || [string match core_clk_leaf_buffer_* [$inst getName]]} {
+  if {[string match core_clk_leaf_buffer_* [$inst getName]] || ([string match ICG* $name] && ![dict exists $sram_gates [$inst getName]])} {
     foreach iterm [$inst getITerms] {
       if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
         cts::set_skip_clock_nets [$iterm getNet]

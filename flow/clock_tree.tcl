@@ -3,7 +3,10 @@ set block [ord::get_db_block]
 # SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the flops, so they are joined to register leaves afterwards.
+# An SRAM behind its own clock gate keeps its pin on the gate, and the gate's
+# clock input is held off the tree instead.
 set ::sram_clock_pins {}
+set ::sram_clock_gates {}
 set macros 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -12,21 +15,49 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getName] ne "clk" && [$iterm getSigType] ne "CLOCK"} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-    $iterm disconnect
+    set driver ""
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set driver [$other getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver ne "" && $loads == 1 && [string match ICG* [[$driver getMaster] getName]]} {
+      set clock_input [$driver findITerm CLK]
+      if {[$clock_input getNet] eq "NULL"} {
+        error "clock gate [$driver getName] of [$inst getName] has no clock"
+      }
+      lappend ::sram_clock_gates [list [$driver getName] [$inst getName] [[$iterm getMTerm] getName] [[$clock_input getNet] getName]]
+      $clock_input disconnect
+    } else {
+      lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+      $iterm disconnect
+    }
   }
 }
-if {[llength $::sram_clock_pins] != $macros} {
-  error "[llength $::sram_clock_pins] clock pins found on $macros SRAMs"
+if {[llength $::sram_clock_pins] + [llength $::sram_clock_gates] != $macros} {
+  error "[llength $::sram_clock_pins] clock pins and [llength $::sram_clock_gates] clock gates found on $macros SRAMs"
 }
-puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
+puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins and [llength $::sram_clock_gates] SRAM clock gates held off the tree"
 
 # clock gates at a drive that reaches their subtrees
 # Synthesis leaves the smallest gate, whose slow branch the tree builder then
-# matches with delay buffers on every other branch.
+# matches with delay buffers on every other branch. An SRAM's own gate
+# drives only its 25 fF clock pin and takes ICGx8DC, 38 ps and 44 ps of slew
+# at SS, because ICGx5 gives 68 ps of slew there against the 70 ps limit.
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set sram_gates {}
+foreach entry $::sram_clock_gates {
+  dict set sram_gates [lindex $entry 0] 1
+}
 foreach inst [$block getInsts] {
-  if {[regexp {^ICGx[0-9p]+_ASAP7_75t_L$} [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[dict exists $sram_gates [$inst getName]]} {
+    $inst swapMaster $sram_gate_master
+  } elseif {[regexp {^ICGx[0-9p]+_ASAP7_75t_L$} [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
     $inst swapMaster $gate_master
   }
 }

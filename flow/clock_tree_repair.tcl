@@ -43,14 +43,24 @@ proc clock_nets {root {through_gates 1}} {
 }
 
 # SRAMs on the register tree
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest ungated leaf buffer, so that it is clocked at the
-# leaf level without the long leaf wire to the macro edge.
+# Each SRAM is clocked at the leaf level from the net that feeds the nearest
+# ungated leaf buffer, without the long leaf wire to the macro edge. A gated
+# SRAM's own gate takes the place of that leaf cell beside the clock pin, and
+# any other SRAM gets a buffer of its own there.
 set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set halo [expr {2 * [$block getDbUnitsPerMicron]}]
-set index 0
+set sram_clocks {}
+foreach entry $::sram_clock_gates {
+  lassign $entry gate_name inst_name pin_name root_name
+  lappend sram_clocks [list $inst_name $pin_name $root_name $gate_name]
+}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name root_name
+  lappend sram_clocks [list $inst_name $pin_name $root_name ""]
+}
+set index 0
+foreach entry $sram_clocks {
+  lassign $entry inst_name pin_name root_name gate_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
   lassign [$iterm getAvgXY] ok pin_x pin_y
@@ -77,22 +87,27 @@ foreach entry $::sram_clock_pins {
     error "no register leaf of $root_name for $inst_name"
   }
   set feed [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
+  if {$gate_name ne ""} {
+    set cell [$block findInst $gate_name]
+    [$cell findITerm CLK] connect $feed
+  } else {
+    set cell [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $feed
+    [$cell findITerm Y] connect $net
+    $iterm connect $net
+    incr index
+  }
   set box [$inst getBBox]
   if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
-    set x [expr {[$box xMin] - [$sram_buffer_master getWidth] - $halo}]
+    set x [expr {[$box xMin] - [[$cell getMaster] getWidth] - $halo}]
   } else {
     set x [expr {[$box xMax] + $halo}]
   }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "clock tree: $inst_name/$pin_name on [$buffer getName], fed from [$feed getName]"
-  incr index
+  $cell setLocation $x $pin_y
+  $cell setPlacementStatus PLACED
+  puts "clock tree: $inst_name/$pin_name on [$cell getName] ([[$cell getMaster] getName]), fed from [$feed getName]"
 }
 global_connect
 

@@ -30,15 +30,19 @@ set fence_x(2) [list $middle $column_lx(2)]
 set fence_x(3) [list $column_ux(2) $column_lx(3)]
 
 # seeds
-# In datapath mode the leaf register and its clock gate stay free, as does
-# the word select behind them (removed below).
+# A lane's own registers and clock gates, and those of its column in the
+# centroid store: the bank enable registers and gates, the address
+# registers, and the column register and its gate. In datapath mode the leaf
+# register and its clock gate stay free, as does the word select behind them
+# (removed below).
 array set ::member {}
 array set leaf_cells {}
 set queue {}
 foreach inst [$block getInsts] {
   set name [plain_name $inst]
   set master [$inst getMaster]
-  if {![regexp {^g_lane\[(\d)\]\.} $name -> lane]} continue
+  if {![regexp {^(?:u_centroid_store\.)?g_lane\[(\d)\]\.} $name -> lane]} continue
+  if {[$master getType] eq "BLOCK"} continue
   if {![$master isSequential] && ![string match ICG* [$master getName]]} continue
   if {$fence_mode eq "datapath" && [regexp {u_lane\.(leaf_register|u_leaf_gate)} $name]} {
     set leaf_cells($inst) $lane
@@ -47,6 +51,60 @@ foreach inst [$block getInsts] {
   set ::member($inst) $lane
   lappend queue $inst
 }
+
+# leaf fetch logic
+# Cells that take only the leaf fetch's registers, the word selects among
+# them, stay free with the leaf registers under the read data pins, although
+# each word select feeds one lane alone.
+array set fetch_cells {}
+set fetch_queue {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [string match u_leaf_fetch.* [plain_name $inst]]} {
+    set fetch_cells($inst) 1
+    lappend fetch_queue $inst
+  }
+}
+while {[llength $fetch_queue]} {
+  set next {}
+  foreach inst $fetch_queue {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set cell [$load getInst]
+        set master [$cell getMaster]
+        if {![$load isInputSignal] || [info exists fetch_cells($cell)] || [$master isSequential] || [$master getType] eq "BLOCK"} continue
+        set fed 1
+        foreach input [$cell getITerms] {
+          if {![$input isInputSignal]} continue
+          set driver ""
+          if {[$input getNet] ne "NULL"} {
+            foreach candidate [[$input getNet] getITerms] {
+              if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+              }
+            }
+          }
+          if {$driver eq "" || ![info exists fetch_cells($driver)]} {
+            set fed 0
+            break
+          }
+        }
+        if {$fed} {
+          set fetch_cells($cell) 1
+          lappend next $cell
+        }
+      }
+    }
+  }
+  set fetch_queue $next
+}
+set fetch_logic 0
+foreach inst [array names fetch_cells] {
+  if {![[$inst getMaster] isSequential]} {
+    incr fetch_logic
+  }
+}
+puts "lane fences: [expr {[array size fetch_cells] - $fetch_logic}] leaf fetch registers and $fetch_logic cells fed only by them left free"
 
 # lane of a cell whose loads all belong to one lane
 proc load_lane {inst} {
@@ -84,7 +142,7 @@ while {[llength $queue]} {
         if {![$driver isOutputSignal]} continue
         set source [$driver getInst]
         set master [$source getMaster]
-        if {[info exists ::member($source)] || [info exists leaf_cells($source)] || [$master isSequential] || [$master getType] eq "BLOCK"} continue
+        if {[info exists ::member($source)] || [info exists leaf_cells($source)] || [info exists fetch_cells($source)] || [$master isSequential] || [$master getType] eq "BLOCK"} continue
         set lane [load_lane $source]
         if {$lane eq "?"} continue
         set ::member($source) $lane
@@ -239,20 +297,31 @@ if {$central} {
     [expr {$central_ly / double($dbu)}] [expr {$central_uy / double($dbu)}] $count $area]
 }
 
+# With LANE_FENCE_TOP=columns the regions end at the top of the bank
+# columns, so that the strip above them stays free for the leaf fetch under
+# the read data pins.
+set fence_uy [$core yMax]
+if {[info exists ::env(LANE_FENCE_TOP)] && $::env(LANE_FENCE_TOP) eq "columns"} {
+  set fence_uy 0
+  foreach key [array names lane_bank] {
+    set fence_uy [expr {max($fence_uy, [[$lane_bank($key) getBBox] yMax])}]
+  }
+}
+
 # regions
 foreach lane {0 1 2 3} {
   lassign $fence_x($lane) lx ux
   set region [odb::dbRegion_create $block lane_fence_$lane]
   if {$central && $lane in {1 2}} {
     odb::dbBox_create $region $lx [$core yMin] $ux $central_ly
-    odb::dbBox_create $region $lx $central_uy $ux [$core yMax]
+    odb::dbBox_create $region $lx $central_uy $ux $fence_uy
     if {$lane == 1} {
       odb::dbBox_create $region $lx $central_ly $central_lx $central_uy
     } else {
       odb::dbBox_create $region $central_ux $central_ly $ux $central_uy
     }
   } else {
-    odb::dbBox_create $region $lx [$core yMin] $ux [$core yMax]
+    odb::dbBox_create $region $lx [$core yMin] $ux $fence_uy
   }
   set group [odb::dbGroup_create $region lane_fence_$lane]
   set count 0
@@ -265,6 +334,6 @@ foreach lane {0 1 2 3} {
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   }
-  puts [format "lane fence %d (%s): x %.2f to %.2f um, %d cells, %.0f um2" $lane $fence_mode \
-    [expr {$lx / double($dbu)}] [expr {$ux / double($dbu)}] $count $area]
+  puts [format "lane fence %d (%s): x %.2f to %.2f um, y to %.2f um, %d cells, %.0f um2" $lane $fence_mode \
+    [expr {$lx / double($dbu)}] [expr {$ux / double($dbu)}] [expr {$fence_uy / double($dbu)}] $count $area]
 }

@@ -462,7 +462,11 @@ if {[catch {
   # to the central channel, which no macro bounds. The spread is judged on
   # the placed database, as the keep-outs are, and only reported after
   # global placement, so that CI, which stops there, does not hold landings
-  # on it.
+  # on it. The bound counts the registers and clock gate of g_lane[L].u_lane,
+  # the lane's pipeline from its source select onward. The leaf registers
+  # belong to the leaf fetch and stand together under the read data pins,
+  # and the centroid store's registers of each column serve the banks and
+  # the table read-back, so neither is counted.
   set center_lx [expr {$middle - 8.0}]
   set center_ux [expr {$middle + 8.0}]
   set spread_margin 8.0
@@ -499,7 +503,7 @@ if {[catch {
       if {$x >= $channel_lx && $x < $channel_ux && $y < $column_top} {
         set area [expr {$area + [microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
       }
-      if {[$master isSequential] && [string match "g_lane?$lane?.*" [plain_name $inst]]} {
+      if {[$master isSequential] && [string match "g_lane?$lane?.u_lane.*" [plain_name $inst]]} {
         lappend xs $x
       }
     }

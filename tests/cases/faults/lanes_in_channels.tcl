@@ -28,7 +28,7 @@ foreach lane {0 1 2 3} {
   set column [$macro getBBox]
   set offset [expr {4 * $dbu}]
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || ![string match "g_lane?$lane?.*" [string map {\\ ""} [$inst getName]]]} continue
+    if {![[$inst getMaster] isSequential] || ![string match "g_lane?$lane?.u_lane.*" [string map {\\ ""} [$inst getName]]]} continue
     lassign [$inst getLocation] x y
     if {$west} {
       set x [expr {[$column xMin] - $offset - [[$inst getMaster] getWidth]}]

@@ -6,7 +6,7 @@ set core [$block getCoreArea]
 set shift [expr {[$core dx] / 2}]
 set moved 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || ![string match {g_lane?0?.*} [string map {\\ ""} [$inst getName]]]} continue
+  if {![[$inst getMaster] isSequential] || ![string match {g_lane?0?.u_lane.*} [string map {\\ ""} [$inst getName]]]} continue
   lassign [$inst getLocation] x y
   set x [expr {min($x + $shift, [$core xMax] - [[$inst getMaster] getWidth])}]
   $inst setLocation $x $y
