@@ -299,13 +299,18 @@ if {$central} {
 
 # With LANE_FENCE_TOP=columns the regions end at the top of the bank
 # columns, so that the strip above them stays free for the leaf fetch under
-# the read data pins.
+# the read data pins; a number ends them at that height in um.
 set fence_uy [$core yMax]
 if {[info exists ::env(LANE_FENCE_TOP)] && $::env(LANE_FENCE_TOP) eq "columns"} {
   set fence_uy 0
   foreach key [array names lane_bank] {
     set fence_uy [expr {max($fence_uy, [[$lane_bank($key) getBBox] yMax])}]
   }
+} elseif {[info exists ::env(LANE_FENCE_TOP)] && [string is double -strict $::env(LANE_FENCE_TOP)]} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set fence_uy [expr {[$core yMin] + int(($::env(LANE_FENCE_TOP) * $dbu - [$core yMin]) / $row_height) * $row_height}]
+} elseif {[info exists ::env(LANE_FENCE_TOP)] && $::env(LANE_FENCE_TOP) ne ""} {
+  error "LANE_FENCE_TOP must be columns or a height in um, not $::env(LANE_FENCE_TOP)"
 }
 
 # regions
