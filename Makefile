@@ -61,13 +61,14 @@ LANE_FENCES ?=
 LANE_FENCE_RELEASE ?=
 LANE_FENCE_READBACK ?=
 LANE_FENCE_TOP ?=
-export LANE_FENCES LANE_FENCE_RELEASE LANE_FENCE_READBACK LANE_FENCE_TOP
+LANE_FENCE_LEAF ?=
+export LANE_FENCES LANE_FENCE_RELEASE LANE_FENCE_READBACK LANE_FENCE_TOP LANE_FENCE_LEAF
 LANE_FENCE_HOOKS = $(if $(LANE_FENCES),PRE_GLOBAL_PLACE_TCL=$(PROJECT)/flow/lane_fences.tcl \
   POST_GLOBAL_PLACE_TCL=$(PROJECT)/flow/lane_fences_release.tcl)
 
 $(STAMPS)/global_place.key: FORCE $(STAMPS)/floorplan.key
 	$(call content_key,$@,$(STAMPS)/floorplan.key flow/place_checks.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
-	  $(if $(LANE_FENCES),flow/lane_fences.tcl flow/lane_fences_release.tcl),$(if $(LANE_FENCES),$(LANE_FENCES) $(LANE_FENCE_RELEASE) $(LANE_FENCE_READBACK) $(LANE_FENCE_TOP))$(if $(MAX_PLACE_STEP_COEF), step $(MAX_PLACE_STEP_COEF)))
+	  $(if $(LANE_FENCES),flow/lane_fences.tcl flow/lane_fences_release.tcl),$(if $(LANE_FENCES),$(LANE_FENCES) $(LANE_FENCE_RELEASE) $(LANE_FENCE_READBACK) $(LANE_FENCE_TOP) $(LANE_FENCE_LEAF))$(if $(MAX_PLACE_STEP_COEF), step $(MAX_PLACE_STEP_COEF)))
 
 $(STAMPS)/synth.done: DONT_USE = $(SYNTH_DONT_USE)
 $(STAMPS)/synth.done: $(STAMPS)/synth.key

@@ -600,8 +600,16 @@ with the cells that feed only them. The leaf fetch's registers and clock
 gates, and every cell that takes only them, stay free (2,976 registers and
 gates and 3,673 cells on the release 1.2 netlist). The word selects are
 among those cells, and each feeds one lane alone, so the load rule would
-otherwise draw it into that lane. The lanes hold no leaf register any more, so ``datapath`` holds the
-same cells as ``all``, and ``LANE_FENCE_READBACK`` is not needed.
+otherwise draw it into that lane. The lanes hold no leaf register any more,
+so ``datapath`` holds the same cells as ``all``, and ``LANE_FENCE_READBACK`` is not needed.
+
+The regions run the core's full height unless ``LANE_FENCE_TOP`` ends them
+lower, at the top of the bank columns (``columns``) or at a height in um.
+``LANE_FENCE_LEAF=strip`` then gives the capture register, the four leaf
+registers, their gates, the word index registers and the word selects an
+exclusive region of their own over the strip above the lane regions, from x
+41.9 to 205.1 um under the read data pins. Both settings enter the global
+placement key, as does ``MAX_PLACE_STEP_COEF`` when it is set.
 
 The lane register spread of the floorplan check counts the registers and
 the clock gate of ``g_lane[L].u_lane``, 866 a lane. On the release 1.2

@@ -313,6 +313,59 @@ if {[info exists ::env(LANE_FENCE_TOP)] && $::env(LANE_FENCE_TOP) eq "columns"} 
   error "LANE_FENCE_TOP must be columns or a height in um, not $::env(LANE_FENCE_TOP)"
 }
 
+# leaf strip
+# With LANE_FENCE_LEAF=strip the capture register, the leaf registers, their
+# gates and the word selects take a region of their own over the strip above
+# the lane regions, under the read data pins (x 41.9 to 205.1 um), so that
+# each lane's leaf register stays beside the capture register instead of
+# following its lane down the channel.
+if {[info exists ::env(LANE_FENCE_LEAF)] && $::env(LANE_FENCE_LEAF) eq "strip"} {
+  if {$fence_uy >= [$core yMax]} {
+    error "LANE_FENCE_LEAF=strip needs LANE_FENCE_TOP below the core top"
+  }
+  array set strip_cells {}
+  foreach inst [array names fetch_cells] {
+    if {[regexp {^u_leaf_fetch\.(g_leaf\[\d\]\.|capture_data_q|capture_error_q|u_capture_gate|word_index_q)} [plain_name $inst]]} {
+      set strip_cells($inst) 1
+    }
+  }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [array names fetch_cells] {
+      if {[info exists strip_cells($inst)] || [[$inst getMaster] isSequential]} continue
+      set fed 1
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        foreach candidate [[$input getNet] getITerms] {
+          if {[$candidate isOutputSignal] && ![info exists strip_cells([$candidate getInst])]} {
+            set fed 0
+          }
+        }
+      }
+      if {$fed} {
+        set strip_cells($inst) 1
+        set grown 1
+      }
+    }
+  }
+  set strip_lx [expr {max([$core xMin], int(41.9 * $dbu))}]
+  set strip_ux [expr {min([$core xMax], int(205.1 * $dbu))}]
+  set region [odb::dbRegion_create $block lane_fence_leaf]
+  odb::dbBox_create $region $strip_lx $fence_uy $strip_ux [$core yMax]
+  set group [odb::dbGroup_create $region lane_fence_leaf]
+  set area 0.0
+  foreach inst [array names strip_cells] {
+    $group addInst $inst
+    $region addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+  puts [format "leaf strip fence: x %.2f to %.2f um, y %.2f to %.2f um, %d cells, %.0f um2" \
+    [expr {$strip_lx / double($dbu)}] [expr {$strip_ux / double($dbu)}] [expr {$fence_uy / double($dbu)}] \
+    [expr {[$core yMax] / double($dbu)}] [array size strip_cells] $area]
+}
+
 # regions
 foreach lane {0 1 2 3} {
   lassign $fence_x($lane) lx ux
