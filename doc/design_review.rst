@@ -511,8 +511,10 @@ on it says so in the last column.
        ``g_lane[L].u_lane``, the pipeline from the source select onward, and
        the specification gives the reason.
      - floorplan check (lane spread on the ``g_lane[L].u_lane`` registers)
-       on the fenced placement, fault ``lane_registers_moved``; ``make
-       risk-nets`` against release 1.1. Not yet run.
+       on the fenced placements F1, F2 and F4, which pass it; fault
+       ``lane_registers_moved``, which fails it; leaf bus and leaf word
+       HPWL at placement against run 17 (runs/18_release12_trials.rst). ``make risk-nets`` on a
+       routed fenced layout: not yet run.
    * - C2
      - serious
      - The clock tree stage took every SRAM clock pin off its net and then
@@ -524,8 +526,10 @@ on it says so in the last column.
        SRAM's leaf buffer, fed from the net of the nearest ungated leaf
        buffer. A strong gate (about 38 ps and 44 ps of slew at SS into
        25 fF) meets the 70 ps slew limit, which a mid-size gate misses.
-     - clock tree stage log; ``make clock_slew``; ``make clock_tree``
-       (insertion and skew at every flop and SRAM clock pin). Not yet run.
+     - clock tree stage log, ``scripts/clock_slew.tcl`` and
+       ``scripts/clock_tree.tcl`` on the trees of trials t1 and F1, which
+       pass at SS and FF on placement parasitics (runs/18_release12_trials.rst). On the release 1.2
+       layout: not yet run.
    * - C3
      - serious
      - The lane fences took the registers of ``g_lane[i]`` and the cells
@@ -538,8 +542,9 @@ on it says so in the last column.
      - The column register and its gate, the bank gates and their enable
        registers are built in the centroid store's per-lane generate and
        join lane i's region.
-     - SRAM output HPWL at placement and ``make risk-nets`` on the routed
-       layout, against run 17. Not yet run.
+     - SRAM output HPWL at placement against run 17: 30,819 um in F4 and
+       35,290 um in F1, against 39,938 um (runs/18_release12_trials.rst). ``make risk-nets`` on a
+       routed fenced layout: not yet run.
    * - C4
      - minor
      - With the lanes fenced, each lane's 64-bit leaf word runs from the
@@ -549,8 +554,8 @@ on it says so in the last column.
        registers, so these nets were not counted.
      - The leaf word nets join the leaf bus set of the risk-net measure,
        which reports it against release 1.1.
-     - ``make risk-nets`` (leaf word nets in the leaf bus set). Not yet
-       run.
+     - ``make risk-nets`` (leaf word nets in the leaf bus set), run on
+       run 17's routed layout; on release 1.2's: not yet run.
    * - D1
      - serious
      - The power target of 55 mW stood beside an IR budget that sizes the
@@ -562,7 +567,8 @@ on it says so in the last column.
        sign-off's ir check at the workload's measured power, which release
        1.1 met at 78.78 mW (1.46% on VDD, 1.78% on VSS). The table is
        recomputed on the pinned die (1.1 W/mm2, 15 VDD and 12 VSS pads).
-     - sign-off power and ir checks on the release 1.2 layout. Not yet
+     - sign-off power and ir checks on trial t1's routed layout: 49.27 mW,
+       drop 1.09% and 1.11% (runs/18_release12_trials.rst). On the release 1.2 layout: not yet
        run.
    * - D2
      - moderate
@@ -575,8 +581,9 @@ on it says so in the last column.
        read data undefined after scan mode, to be loaded again, and applies
        the power-up reset order when leaving it. The bank enable registers
        take the core reset on the ungated clock.
-     - ``make scan_flush`` and ``make reset_sim``, not yet run on release
-       1.2; the specification and the interface document
+     - ``scripts/scan_flush.py`` (9 chains) and ``scripts/reset_sim.py``
+       on trial t1, both passing; the specification and the interface
+       document
    * - D3
      - moderate
      - The Clock tree section said that an SRAM gate adds no level but not
@@ -589,7 +596,7 @@ on it says so in the last column.
        and places it at its SRAM's clock pin. The tree stage lists the 13
        SRAM pins against the flops at SS and FF, and release 1.1's measured
        insertion and skew are given.
-     - as C2. Not yet run.
+     - as C2
    * - D4
      - moderate
      - The lane regions had neither a type nor an extent. Over the full
@@ -600,8 +607,8 @@ on it says so in the last column.
        full core height and between each lane's column and its neighbour
        in x. The leaf registers and the leaf fetch stay free outside them,
        and the areas are left to the build record.
-     - ``flow/lane_fences.tcl``; floorplan check on the fenced placement,
-       not yet run
+     - ``flow/lane_fences.tcl``; floorplan check on F1, F2 and F4
+       (runs/18_release12_trials.rst)
    * - D5
      - moderate
      - Each lane's leaf word now comes from the north strip, up to about
@@ -612,8 +619,9 @@ on it says so in the last column.
        travels, unregistered. The path has the register-to-register share
        of about 900 ps at SS (specification, section Leaf word path), and
        its 256 nets count with the leaf bus in the risk-net measure.
-     - ``make stage_margins`` and sign-off slack on the release 1.2 layout;
-       ``make risk-nets``. Not yet run.
+     - F4's worst path after the tree is this path, at +89.3 ps against
+       the +70 ps margin, and its global route ends at +56.3 ps (runs/18_release12_trials.rst).
+       Sign-off slack on the release 1.2 layout: not yet run.
    * - D6
      - minor
      - The register port gave about 3 ``cfg_clk`` and 3 ``core_clk`` cycles
@@ -625,8 +633,9 @@ on it says so in the last column.
        after the request is sampled. The read-back's 4 extra cycles are
        given in ``core_clk``, and its acknowledge comes at the same edge or
        one cycle later.
-     - the read-back bench ``tests/gumiho_ann_readback_tb.sv``, acknowledge
-       time test. Not yet run.
+     - the read-back bench ``tests/gumiho_ann_readback_tb.sv``
+       (``test=readback``), passing at 5c72948 and failing on release 1.1's
+       RTL by one core_clk cycle of acknowledge
    * - D7
      - minor
      - The ``cfg_clk`` reset length was derived from the core lowering its
@@ -636,8 +645,8 @@ on it says so in the last column.
      - The specification states the case and its figure. The 4-cycle
        minimum holds, because the requester ignores the acknowledge for far
        longer.
-     - the read-back bench's reset tests, not yet run;
-       ``test=cfg_reset,seed=3``, passed at 5c72948
+     - the read-back bench's ``test=reset_readback`` and
+       ``test=cfg_reset,seed=3``, both passing at 5c72948
    * - D8
      - minor
      - A read-back replayed after a core reset reads centroid word 0,
@@ -646,8 +655,8 @@ on it says so in the last column.
      - The interface gives the read cases (LOAD_DATA_LOW returns word 0's
        low half and holds its high half, LOAD_DATA_HIGH returns 0 and sets
        INDEX to 1), and a check restarts from LOAD_SELECT.
-     - the read-back bench's reset tests, not yet run;
-       ``test=core_reset,seed=2``, passed at 5c72948
+     - the read-back bench's ``test=reset_readback`` and
+       ``test=core_reset,seed=2``, both passing at 5c72948
    * - D9
      - minor
      - The fabric latency tolerance of about 24 cycles came from the
@@ -692,7 +701,8 @@ on it says so in the last column.
        over the 350 ps cap.
      - The estimate is redone on the pinned core, and release 1.1's
        measured insertion (up to 332.4 ps at SS) is the basis.
-     - the specification; ``make clock_tree`` on release 1.2, not yet run
+     - the specification; ``scripts/clock_tree.tcl`` on trial t1's tree,
+       341.6 ps at most at SS (runs/18_release12_trials.rst)
    * - D14
      - minor
      - The saving rests on the 13 gated SRAM clock nets carrying the
@@ -703,5 +713,4 @@ on it says so in the last column.
        synthesis. The power check simulates the final netlist on the
        workload run, and the build record gives their toggle rates beside
        the SRAM view energy.
-     - the specification; sign-off power check on the release 1.2 layout,
-       not yet run
+     - the specification; sign-off power check on trial t1 (runs/18_release12_trials.rst)

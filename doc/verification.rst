@@ -302,6 +302,63 @@ failed only the then stale pending row; 32 of 34,609 compare points rest on
 them). Run 12, the first layout synthesized from that RTL, passed the
 ``rtl`` check (7 of 7 items) and equivalence (6 of 6).
 
+Release 1.2
+~~~~~~~~~~~
+
+The locked testbench was run unchanged on the release 1.2 RTL (commit
+5c72948). ``signoff run --only lock,design,bench`` passed, with all twelve
+runs and the workload at 1,164 cycles per query, as on release 1.1.
+Coverage was 99.9% of lines (909 of 910) and 99.2% of branches (374 of
+377). The mutant draw moved with the changed RTL: 29 of 30 were caught,
+three more were proved equivalent, and 20 of 20 control mutants were
+caught. The one survivor is mutant 30 of the earlier draw,
+``u_register_bridge.access_valid``'s reset term stuck at 1, with the
+reasoning above. ``u_registers.read_pending_q`` stuck at 1 is not in this
+draw.
+
+The read-back bench ``tests/gumiho_ann_readback_tb.sv`` covers the new
+logic from the specification and the interface, as an extra bench of the
+same top. It reuses the locked package, fabric, query source and result
+sink.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``test=readback``
+     - load and read-back of words 0, 1, 127, 254 and 255 of every bank
+       and of the bucket table, with INDEX after each access; back-to-back
+       read-backs across lanes, banks and both tables; 5,000-cycle idle
+       gaps before each bank's first access; the acknowledge of each kind
+       of access timed over 49 phases of ``cfg_clk`` at 1.2 ns against
+       ``core_clk``, where a performed LOAD_DATA_LOW read must take 4.00
+       ``core_clk`` cycles (within 0.2) more than a read of BUDGET, and a
+       refused one or a LOAD_DATA_HIGH read no more
+   * - ``test=search_readback``
+     - a search straight after reloading words that every bank's first
+       access reads; a search after long idle; 127 read-backs during
+       searches, each refused with LOAD_ERR set; read-backs straight after
+       a search and before the next ENABLE
+   * - ``test=reset_readback``
+     - a core reset, a ``cfg_clk`` reset and both together in every
+       ``core_clk`` cycle of a read-back of the centroid store and of the
+       bucket table, with the outcome that the interface gives and a
+       correct read-back afterwards
+
+All three runs pass at 5c72948 in 1.6 s. On release 1.1's RTL
+``test=readback`` fails with ``centroid read of LOAD_DATA_LOW is
+acknowledged 3.00 core_clk cycles after a read of BUDGET, expected 4 within
+0.20``, and the other two pass. On copies of the release 1.2 RTL with lane 2
+bank 1's gate enable stuck at 0, or with lane 1's column register gate
+never opened, all three runs fail. The bench runs in the coverage and
+mutant checks, where its runs passed (``signoff run --only
+bench,coverage,mutants`` at 29a52ca), but it does not count at a release,
+and the sign-off bench check runs only the locked bench. Not covered by
+it: scan mode, a reset that cuts a LOAD_DATA_HIGH read or a load write
+(the locked ``test=core_reset`` cuts those), and the power saved, which
+the ports do not show.
+
 Clock slew
 ----------
 
