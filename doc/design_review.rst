@@ -513,8 +513,8 @@ on it says so in the last column.
      - floorplan check (lane spread on the ``g_lane[L].u_lane`` registers)
        on the fenced placements F1, F2 and F4, which pass it; fault
        ``lane_registers_moved``, which fails it; leaf bus and leaf word
-       HPWL at placement against run 17 (runs/18_release12_trials.rst). ``make risk-nets`` on a
-       routed fenced layout: not yet run.
+       HPWL at placement against run 17, and ``make risk-nets`` on F4's
+       routed layout against release 1.1 (runs/18_release12_trials.rst)
    * - C2
      - serious
      - The clock tree stage took every SRAM clock pin off its net and then
@@ -543,8 +543,8 @@ on it says so in the last column.
        registers are built in the centroid store's per-lane generate and
        join lane i's region.
      - SRAM output HPWL at placement against run 17: 30,819 um in F4 and
-       35,290 um in F1, against 39,938 um (runs/18_release12_trials.rst). ``make risk-nets`` on a
-       routed fenced layout: not yet run.
+       35,290 um in F1, against 39,938 um; routed, 32,475 um in F4 against
+       40,760 um (runs/18_release12_trials.rst)
    * - C4
      - minor
      - With the lanes fenced, each lane's 64-bit leaf word runs from the
@@ -554,8 +554,8 @@ on it says so in the last column.
        registers, so these nets were not counted.
      - The leaf word nets join the leaf bus set of the risk-net measure,
        which reports it against release 1.1.
-     - ``make risk-nets`` (leaf word nets in the leaf bus set), run on
-       run 17's routed layout; on release 1.2's: not yet run.
+     - ``make risk-nets`` (leaf word nets in the leaf bus set) on run
+       17's, trial t1's and trial F4's routed layouts (runs/18_release12_trials.rst)
    * - D1
      - serious
      - The power target of 55 mW stood beside an IR budget that sizes the
@@ -603,10 +603,13 @@ on it says so in the last column.
        core height they take the strip above the channels, where run 17
        placed most of the leaf registers (over the lane 0 and 1 channels).
        Stopped at the north strip, they would be 75 to 85% full.
-     - The regions are exclusive, used in global placement only, over the
-       full core height and between each lane's column and its neighbour
-       in x. The leaf registers and the leaf fetch stay free outside them,
-       and the areas are left to the build record.
+     - The specification gives the regions' type (exclusive, in global
+       placement only) and extent in x, and the trials' heights. Over the
+       full height the placer did not converge (F1), and to the column tops
+       the lanes overfilled (F2). F4 ends them at 147.96 um with the leaf
+       fetch in a strip region of its own, and meets every stage margin
+       through global route, but its leaf bus is longer, so the flow does
+       not fence the lanes.
      - ``flow/lane_fences.tcl``; floorplan check on F1, F2 and F4
        (runs/18_release12_trials.rst)
    * - D5

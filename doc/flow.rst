@@ -611,6 +611,12 @@ exclusive region of their own over the strip above the lane regions, from x
 41.9 to 205.1 um under the read data pins. Both settings enter the global
 placement key, as does ``MAX_PLACE_STEP_COEF`` when it is set.
 
+These remain trial settings, off by default. With ``LANE_FENCE_TOP=148``
+and ``LANE_FENCE_LEAF=strip`` (trial F4 of the release 1.2 trials) every
+lane meets the spread bound and every stage margin holds through global
+route, but the routed leaf bus with its leaf words is 30% longer than
+release 1.1's, so the flow does not fence the lanes.
+
 The lane register spread of the floorplan check counts the registers and
 the clock gate of ``g_lane[L].u_lane``, 866 a lane. On the release 1.2
 netlist that is exactly what the former pattern ``g_lane[L].*`` took, and on

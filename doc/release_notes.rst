@@ -1,6 +1,52 @@
 Gumiho-ANN release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 reopens the frozen RTL for two reasons from release 1.1's
+reports. At the workload release 1.1 draws 78.78 mW at TT against the
+specification's 44.5 mW, and 31.44 mW of it is the SRAM views' own energy,
+charged at every clock edge. Its table read-back takes a word from any of
+the twelve banks into the register unit in one cycle, which kept every
+fenced placement of the lanes from meeting the stage margins (trials V1 to
+V13, runs/lane_channels.rst). The RTL of release 1.2 is frozen at commit
+5c72948:
+
+- Each of the 13 SRAMs is clocked through its own clock gate, opened by
+  the bank's enable register in the cycle before each access. The gates
+  follow ``scan_en`` in shift mode.
+- A 64-bit column register beside each column, and one at the bucket
+  table, takes the word of a table read-back, and the read-back selects
+  among them in the next cycle. A table read-back is acknowledged one
+  ``core_clk`` cycle later than in release 1.1. The function is otherwise
+  unchanged.
+- Each lane's 512-bit leaf register, its gate and its word select are in
+  the leaf fetch, which sends each lane its 64-bit leaf word.
+
+The locked testbench of release 1.1 passes on it unchanged, and the
+read-back bench ``tests/gumiho_ann_readback_tb.sv`` tests the new logic
+(doc/verification.rst). The flow keeps each gated SRAM's clock pin on its
+gate: the gate is held off the tree builder, sized to ``ICGx8DC`` and fed
+from the net of the nearest register leaf buffer, in place of release
+1.1's SRAM leaf buffer.
+
+Release 1.2 has no layout yet. A trial build of 5c72948 through the final
+stage without the ECO (trial t1, runs/18_release12_trials.rst) draws
+49.27 mW at the workload, 2.46 mW of it in the SRAM views, and passes
+sign-off's slack, power and ir checks. The lane fence trials F1, F2 and F4
+on this RTL are in the same record. F4 meets the lane register spread and
+every stage margin through global route, but its routed leaf bus with the
+leaf words is 30% longer than release 1.1's, so the flow does not fence
+the lanes, and the spread stays open. ``make signoff
+SIGNOFF_RECORD=--record NUM_CORES=6`` at commit 0062f32 (run 18) was started
+from an empty build. Its views, its release run and this section's figures
+are still to come, and release 1.2 is not signed off.
+
+Release 1.0 and 1.1 stay buildable from their commits: release 1.0 from
+b61d6ba (run 13) and release 1.1 from 5642007 (run 17), with release 1.1's
+views at 8699004.
+
 Release 1.1
 -----------
 

@@ -170,12 +170,11 @@ Centroid store
 The store's cells that serve one column are built in its per-lane generate
 ``u_centroid_store.g_lane[L]`` (``L`` 0 to 3): the three banks, their enable
 registers and clock gates, and the column register with its own clock gate.
-The banks stand in lane ``L``'s column, and the other cells are placed in
-the lane's channel with the lane (see Macros, channels and bands). The
-four-way select of the table read-back stands outside the generate, with
+The banks stand in lane ``L``'s column. The other cells are built there so
+that a placement region of the lane can take them (see Macros, channels and
+bands). The four-way select of the table read-back stands outside the generate, with
 the load registers that all columns share. The bucket table is built the
-same way around its one bank, and its enable register, gates and column
-register are placed in the east band beside it.
+same way around its one bank, beside it in the east band.
 
 .. list-table::
    :header-rows: 1
@@ -718,7 +717,7 @@ A lane is sized from its synthesized netlist (see Area budget). In run 13 a
 lane held 1,835 to 1,862 um2 of cells after placement and timing repair, of
 which its 512-bit leaf register took 187 um2. In this design the leaf
 register belongs to the leaf fetch, and the centroid store's cells of the
-lane are placed in the lane's channel. A channel of 20 um, less the
+lane are built with the lane (see Centroid store). A channel of 20 um, less the
 keep-outs of the columns beside it, gives a lane 2,750 to 3,050 um2 of rows
 over the core's full height of 162 um, so run 13's lanes filled their
 channels to 61 to 68%, about the placer's target density of 62%. Channels
@@ -729,8 +728,7 @@ band holds about 990 um2 (16% of its rows) and the east band about 2,590 um2
 (about 50%, net of the bucket table), with the leaf fetch in the north strip
 (552 um2 in run 13, before it took the leaf registers). The leaf bus stays
 in the north strip. The four leaf registers are placed together there,
-outside the lane regions (see below), and the leaf fetch sends each lane one
-64-bit leaf word a cycle down to its channel.
+and the leaf fetch sends each lane one 64-bit leaf word a cycle.
 
 Every lane's pipeline must stand beside its own column. The floorplan check
 takes the registers of ``g_lane[L].u_lane``, which are the lane's pipeline
@@ -754,16 +752,15 @@ channels they would pull lanes 0 and 1 past their upper bound and lanes 2
 and 3 past their lower one. Holding them in the lane channels instead made
 the leaf bus four times as long (run record of the lane channels).
 
-Each lane (``g_lane[L].u_lane``), together with the centroid store's cells of
-that lane (``u_centroid_store.g_lane[L]``) and the cells whose loads all lie
-in that lane, is held in a placement region of its own during global
-placement, because the 192 read data bits of a column alone do not hold a
-lane beside it against the pull of the query words, the leaf words and the
-k-best list. The regions are exclusive, so no other cell is placed in them,
-and they are removed after global placement. Each region runs over the
-core's full height (y 2.16 to 164.16 um), and in x from the lane's column to
-its neighbour. The regions of lanes 1 and 2 meet at the core's vertical
-midline, so each takes half of the central channel (``flow/lane_fences.tcl``).
+The flow does not hold the lanes in their channels, and the rule is not
+met: each lane places as one group where the query words, the leaf words
+and the k-best list pull it. Trials held each lane (``g_lane[L].u_lane``),
+with the centroid store's cells of that lane (``u_centroid_store.g_lane[L]``)
+and the cells whose loads all lie in that lane, in an exclusive placement
+region over its channel during global placement, removed afterwards
+(``flow/lane_fences.tcl``). In x the regions run from the lane's column to
+its neighbour, and those of lanes 1 and 2 meet at the core's vertical
+midline.
 
 .. list-table::
    :header-rows: 1
@@ -779,13 +776,17 @@ midline, so each takes half of the central channel (``flow/lane_fences.tcl``).
    * - lane 3
      - 168.35 to 188.35
 
-The leaf registers and the rest of the leaf fetch are left free and are
-placed outside the regions, in the north strip over the four columns and at
-the north ends of the bands. The part of the strip above each channel
-belongs to its lane. The build record gives the cell area of each region
-and of the north strip. The column's read data stay in the channel. Only the
-column register's 64 bits leave it, for the four-way select and the register
-unit, and the lane's 64-bit leaf word enters it from the north strip.
+The best of them ends the lane regions at y 147.96 um and holds the capture
+register, the leaf registers, the word index and the word selects in a
+region of their own over the strip above them, under the read data pins
+(x 41.9 to 205.1 um). It meets the rule and every stage margin through
+global route, and shortens the routed SRAM output nets by 20% against
+release 1.1. But the 64-bit leaf words then run from the strip down each
+channel, and the leaf bus with its leaf words is 30% longer, so the three
+sets of risk nets together are longer than release 1.1's (run record of
+the release 1.2 trials). With the regions over the full core height the
+placer does not converge, and with the leaf fetch left free its leaf
+registers follow their lanes down the channels.
 
 Rows keep 2 um from each macro edge. A channel is at least 14 um wide or
 closed, so that each row segment holds its tap cells. The 2.16 um gaps

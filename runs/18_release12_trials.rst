@@ -114,6 +114,35 @@ against a capacity of about 20 in one tile, at the top of lane 0's channel
 and in the east band. These cleared before the last round. t1's count of
 iterations was lost when its log was overwritten.
 
+F4 routed
+---------
+
+F4 went on through detailed route (``make route`` with its settings, 4
+threads): no violation after its last iteration, 707,089 um of wire against
+t1's 646,052 um. ``make risk-nets`` on its routed database, against release
+1.1 (run 17's final layout) and t1 (routed length in um, with the routed
+length over the pin box half-perimeter at the median and the 90th
+percentile):
+
+=====================================  ==================  ==================  ==================
+nets                                   release 1.1         t1                  F4
+=====================================  ==================  ==================  ==================
+SRAM outputs to the lanes (832)        40,760; 1.00, 1.05  41,736; 1.00, 1.07  32,475; 1.01, 1.10
+capture register to leaf registers     28,103; 1.02, 1.09  30,722; 1.01, 1.06  28,771; 1.04, 1.16
+leaf words                             9,673; 1.01, 1.17   8,457; 1.00, 1.03   20,234; 1.02, 1.13
+leaf bus with the leaf words           37,776              39,180              49,005
+all three                              78,536              80,916              81,480
+=====================================  ==================  ==================  ==================
+
+With the lanes and the leaf fetch held in their regions, the SRAM output
+nets are 20% shorter than release 1.1's and every lane meets the spread
+bound. The leaf bus with its leaf words is 30% longer, because each lane's
+64-bit leaf word now runs from the strip down its channel, and the three
+sets together are 3.7% longer. The fences are therefore not adopted: the
+flow of release 1.2 places the lanes as release 1.1 does, and the lane
+register spread stays open with F4 as its best attempt. F4's timing after
+detailed route was not read.
+
 t1 routed and extracted
 -----------------------
 

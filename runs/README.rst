@@ -332,3 +332,39 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 0
      - 13,189 cells without the SRAMs
+   * - `18_release12_trials <18_release12_trials.rst>`_ (t1)
+     - 5c72948 RTL, flow of 6276fb5, no fences, 4 threads
+     - final without the ECO; signoff slack, power and ir pass
+     - +48.4 (sign-off, func SS)
+     - 0.0
+     - +13.0 (sign-off, FF)
+     - 0
+     - 0
+     - 21,264 at placement
+   * - `18_release12_trials <18_release12_trials.rst>`_ (F1)
+     - 5c72948, ``LANE_FENCES=all MAX_PLACE_STEP_COEF=1.0``
+     - clock tree
+     - +80.1 (tree)
+     - 
+     - +18.7 (tree)
+     - 
+     - 
+     - 21,410 at placement
+   * - `18_release12_trials <18_release12_trials.rst>`_ (F2)
+     - 5c72948, F1 with ``LANE_FENCE_TOP=columns``
+     - placement (detailed placement failed, then legalized at 60 um)
+     - -77.1 (placement)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `18_release12_trials <18_release12_trials.rst>`_ (F4)
+     - 5c72948, F1 with ``LANE_FENCE_TOP=148 LANE_FENCE_LEAF=strip``
+     - detailed route
+     - +56.3 (global route)
+     - 0.0
+     - +20.0 (global route)
+     - 0
+     - 0
+     - 

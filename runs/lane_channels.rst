@@ -442,3 +442,13 @@ ended at the same iteration, overflow and HPWL as V1's (iteration 2327,
 0.194, 704,996,872). The ``datapath`` mode of the committed script gives
 the same fence members as V2's copy (14,822 to 14,946 cells a lane) on run
 17's floorplan database, but V2 was not run again.
+
+Release 1.2
+-----------
+
+The release 1.2 RTL registers the table read-back at each column and moves
+the leaf registers into the leaf fetch, the two causes found above. Its
+fenced trials F1, F2 and F4 are in the record of the release 1.2 trials.
+F4 meets the bound and every stage margin through global route and
+shortens the routed SRAM output nets by 20%, but lengthens the leaf bus
+with its leaf words by 30%, so the flow still does not fence the lanes.

@@ -18,10 +18,46 @@ corner.
 
 ## Status
 
+Release 1.2 is in progress and has no layout of its own yet. Its RTL
+(commit 5c72948, frozen there for release 1.2) clocks each SRAM through a
+clock gate opened by its bank's enable register, registers the table
+read-back in a column register beside each column, so that a table
+read-back is acknowledged one `core_clk` cycle later, and moves the four
+leaf registers with their word selects from the lanes into the leaf fetch.
+The locked testbench passes on it unchanged (16 of 16 runs, 1,164 cycles a
+query, coverage 99.9% and 99.2%, mutants 29 of 30 and 20 of 20), and the
+read-back bench `tests/gumiho_ann_readback_tb.sv` tests the new logic. The
+flow keeps each gated SRAM on its gate through the clock tree. A trial
+build of 5c72948 through the final stage without the ECO (trial t1,
+runs/18_release12_trials.rst) gives:
+
+| Target (specification) | Limit | Trial t1 | Release 1.1 (run 17) |
+|---|---|---|---|
+| power at the workload, TT | at most 55 mW | 49.27 mW (SRAM views 2.46 mW) | 78.78 mW (31.44 mW) |
+| static IR drop | 2% per rail | 1.09% VDD, 1.11% VSS | 1.46%, 1.78% |
+| sign-off setup and hold | 0 ps | +48.4 and +13.0 ps | +45.7 and +11.5 ps |
+| stage margins, placement, tree, global route | +120, +70, +35 ps | +125.2, +119.4, +57.7 ps | +125.6, +115.8, +55.5 ps |
+| insertion and skew at SS (tree stage, placement parasitics) | 350 and 80 ps | 341.6 and 55.9 ps | 332.4 and 75.7 ps (final) |
+| correlation | 95% and 95% | 25.5% and 41.0% | 24.8% and 26.7% |
+
+`make signoff SIGNOFF_RECORD=--record NUM_CORES=6` of commit 0062f32
+(run 18) was started from an empty build and had reached detailed route
+when this README was written; its stages through global route equal trial
+t1's figures. Release 1.2 is not signed off.
+
+On this RTL the lanes fenced in their channels (trial F4: lane regions up
+to 147.96 um, the leaf fetch in a region over the strip under the read data
+pins) meet the lane register spread and every stage margin through global
+route (+134.8, +89.3 and +56.3 ps), and the routed SRAM output nets are 20%
+shorter than release 1.1's. The routed leaf bus with its leaf words is 30%
+longer, so the three sets of risk nets together are longer than release
+1.1's, and the flow does not fence the lanes. The lane register spread
+stays open, as does correlation.
+
 The RTL was frozen at commit dcdb5a4; since commit 17d6a4e the branch
 heap's and k-best list's entries are declared as packed arrays, with the
 same function, so that synthesis keeps the RTL's register names. Release
-1.1 is not signed off. The `signoff` command passes on its layout, but two
+1.1, the latest release with a layout, is not signed off. The `signoff` command passes on its layout, but two
 targets that the project's own checks measure are not met: correlation
 and the lane register spread.
 
@@ -176,7 +212,9 @@ scan_flush`, `reset_sim` (synthesized netlist), `reset_sim_final` (final netlist
 `slvt_share`, `correlation` and `clock_slew`. Everything is built under
 `build/`. `NUM_CORES` sets the thread count (default 8). `make place
 LANE_FENCES=all` (or `datapath`) is a trial that fences each lane in its
-channel during global placement; it is not part of the flow.
+channel during global placement, with `LANE_FENCE_TOP` (`columns` or a
+height in um) and `LANE_FENCE_LEAF=strip` to give the leaf fetch the strip
+under the read data pins; it is not part of the flow.
 
 ## Hand-off views
 
