@@ -63,6 +63,12 @@ x 48.6 to 205.8 um, against 69 to 112 um in run 17), so the leaf bus grows
 16 um higher than F2's, so the lanes are 40 to 61% full. The leaf bus is
 then 1.5 times run 17's, and the leaf words twice as long.
 
+The picture shows t1 on the left and F4 on the right, each lane's
+registers in red, orange, blue and green (lanes 0 to 3), other cells grey,
+drawn by ``scripts/lane_picture.py`` from the placed databases.
+
+.. image:: lane_fences_r12.png
+
 Clock tree
 ----------
 
