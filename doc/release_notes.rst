@@ -39,7 +39,7 @@ on this RTL are in the same record. F4 meets the lane register spread and
 every stage margin through global route, but its routed leaf bus with the
 leaf words is 30% longer than release 1.1's, so the flow does not fence
 the lanes, and the spread stays open. ``make signoff
-SIGNOFF_RECORD=--record NUM_CORES=6`` at commit 0062f32 (run 18) was started
+SIGNOFF_RECORD=--record NUM_CORES=6`` at commit 0062f32 (run 19) was started
 from an empty build. Its views, its release run and this section's figures
 are still to come, and release 1.2 is not signed off.
 

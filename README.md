@@ -41,7 +41,7 @@ runs/18_release12_trials.rst) gives:
 | correlation | 95% and 95% | 25.5% and 41.0% | 24.8% and 26.7% |
 
 `make signoff SIGNOFF_RECORD=--record NUM_CORES=6` of commit 0062f32
-(run 18) was started from an empty build and had reached detailed route
+(run 19) was started from an empty build and had reached the ECO stage
 when this README was written; its stages through global route equal trial
 t1's figures. Release 1.2 is not signed off.
 
