@@ -504,7 +504,11 @@ read 71.1 ps at SS for 60.0 ps at TT). A clock gate copy (``ICGx5``) takes
 over that figure, driving them. On the development layout of commit 17d6a4e
 it split two ``cfg_clk`` leaf nets, one of which the global router had
 taken 150 um round on M3 for loads 32 um apart (260 ps at TT), and one net
-behind a lane clock gate copy that already had ``ICGx8DC``.
+behind a lane clock gate copy that already had ``ICGx8DC``. The clock
+input of an SRAM's gate is checked like a register's, since run 19 read
+71.6 ps there at SS, and a net with a single slow load gets its buffer from
+the script itself, because ``insert_buffer`` refuses a load kept from repair.
+
 Repair takes the extraction for the nets that it leaves alone and estimates
 the nets that it makes or changes from placement. It repairs slew and
 capacitance with ``scan_mode`` free (repair leaves the nets that a constant

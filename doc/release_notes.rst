@@ -39,9 +39,13 @@ on this RTL are in the same record. F4 meets the lane register spread and
 every stage margin through global route, but its routed leaf bus with the
 leaf words is 30% longer than release 1.1's, so the flow does not fence
 the lanes, and the spread stays open. ``make signoff
-SIGNOFF_RECORD=--record NUM_CORES=6`` at commit 0062f32 (run 19) was started
-from an empty build. Its views, its release run and this section's figures
-are still to come, and release 1.2 is not signed off.
+SIGNOFF_RECORD=--record NUM_CORES=6`` at commit 0062f32 (run 19,
+runs/19_signoff.rst) was started from an empty build. Its final layout meets
+every stage margin and the insertion and skew limits (314.0 ps and 45.7 ps
+at SS), but one SRAM gate's clock input reads 71.6 ps at SS against the
+70 ps clock slew limit, and the ECO's clock repair now checks that pin. A
+build with it, the views, the release run and this section's figures are
+still to come, and release 1.2 is not signed off.
 
 Release 1.0 and 1.1 stay buildable from their commits: release 1.0 from
 b61d6ba (run 13) and release 1.1 from 5642007 (run 17), with release 1.1's

@@ -41,9 +41,14 @@ runs/18_release12_trials.rst) gives:
 | correlation | 95% and 95% | 25.5% and 41.0% | 24.8% and 26.7% |
 
 `make signoff SIGNOFF_RECORD=--record NUM_CORES=6` of commit 0062f32
-(run 19) was started from an empty build and had reached the ECO stage
-when this README was written; its stages through global route equal trial
-t1's figures. Release 1.2 is not signed off.
+(run 19, runs/19_signoff.rst) was started from an empty build; its stages
+through detailed route equal trial t1's. On its final layout the stage
+margins (+125.2, +119.4, +57.7 and +40.8 ps), the clock tree (314.0 ps and
+45.7 ps of skew at SS), the scan flush and the reset simulations pass. The
+clock slew check fails on one pin, the clock input of lane 0 bank 0's SRAM
+gate at 71.6 ps at SS against 70 ps, which the ECO's clock repair did not
+check; `flow/eco_clock.tcl` now checks it, and has not yet run in the ECO
+stage. Correlation reads 25.2% and 42.0%. Release 1.2 is not signed off.
 
 On this RTL the lanes fenced in their channels (trial F4: lane regions up
 to 147.96 um, the leaf fetch in a region over the strip under the read data
