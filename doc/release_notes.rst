@@ -43,7 +43,9 @@ SIGNOFF_RECORD=--record NUM_CORES=6`` at commit 0062f32 (run 19,
 runs/19_signoff.rst) was started from an empty build. Its final layout meets
 every stage margin and the insertion and skew limits (314.0 ps and 45.7 ps
 at SS), but one SRAM gate's clock input reads 71.6 ps at SS against the
-70 ps clock slew limit, and the ECO's clock repair now checks that pin. A
+70 ps clock slew limit, and the ECO's clock repair now checks that pin.
+Its ``signoff`` run failed only ``rebuilt`` (release 1.1's views), with
+setup +65.5 ps, hold +15.4 ps and 49.27 mW at the workload. A
 build with it, the views, the release run and this section's figures are
 still to come, and release 1.2 is not signed off.
 

@@ -49,5 +49,26 @@ extraction, the new script put a ``BUFx6f`` at (60.8, 43.7) um before the
 gate, and the estimate then read 17.9 ps at the gate's clock input. It has
 not yet run in the ECO stage.
 
-Run 19 was still building its hand-off views and had not reached the
-``signoff`` command when this record was written.
+The hand-off views were built and their own checks passed (models within
+1.70 ps of the layout's timing, insertion within 0.6 ps). The ``signoff``
+run ended SIGNOFF FAIL with 28 checks passed, and failed only ``rebuilt``,
+which compared release 1.1's committed views:
+
+======================================  ===============  ===============
+                                        release 1.1      run 19
+======================================  ===============  ===============
+sign-off setup, both modes (ps)         +45.7            +65.5
+sign-off hold, both modes (ps)          +11.5            +15.4
+workload power at TT (mW)               78.78            49.27
+static drop, VDD and VSS                1.46%, 1.78%     1.09%, 1.11%
+routed wire (um)                        --               645,948
+router and DRC violations               0                0
+gatesim, RTL match, equivalence         pass             pass (24 of 24,
+                                                         7 of 7, 6 of 6)
+mutants, coverage                       28 of 30, 99.9%  29 of 30, 99.9%
+======================================  ===============  ===============
+
+Power by group (``scripts/power_groups.py``): SRAM views 2.46 mW, SRAM
+basis 19.50, clock tree 4.43, registers 9.28 and logic 13.61. Its views and
+``runs/signoff.csv`` were not committed, because the ECO fix above will
+change the layout.

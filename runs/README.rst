@@ -370,10 +370,10 @@ reports at the last stage reached. A record of each run is beside this file.
      - 
    * - `19_signoff <19_signoff.rst>`_
      - 0062f32 (make signoff from an empty build, 6 threads; release 1.2 RTL)
-     - GDS and own checks; clock slew fails on one SRAM gate (71.6 ps at SS); sign-off not yet read
-     - +40.8 (flow, routed and extracted)
+     - GDS, full sign-off, SIGNOFF FAIL (rebuilt: release 1.1's views), 28 passed; clock slew fails on one SRAM gate (71.6 ps at SS)
+     - +65.5 (sign-off, func SS)
      - 0.0
-     - +9.2 (flow, routed and extracted)
+     - +15.4 (sign-off, FF)
      - 0
      - 0
-     - 
+     - 13,301 cells without the SRAMs

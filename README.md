@@ -48,7 +48,11 @@ margins (+125.2, +119.4, +57.7 and +40.8 ps), the clock tree (314.0 ps and
 clock slew check fails on one pin, the clock input of lane 0 bank 0's SRAM
 gate at 71.6 ps at SS against 70 ps, which the ECO's clock repair did not
 check; `flow/eco_clock.tcl` now checks it, and has not yet run in the ECO
-stage. Correlation reads 25.2% and 42.0%. Release 1.2 is not signed off.
+stage. Correlation reads 25.2% and 42.0%. Its `signoff` run ended SIGNOFF
+FAIL with 28 checks passed: setup +65.5 ps and hold +15.4 ps in both modes,
+49.27 mW at the workload, drop 1.09% and 1.11%, DRC and LVS clean. Only
+`rebuilt` failed, which compares release 1.1's committed views. Release 1.2
+is not signed off.
 
 On this RTL the lanes fenced in their channels (trial F4: lane regions up
 to 147.96 um, the leaf fetch in a region over the strip under the read data
