@@ -529,7 +529,11 @@ on it says so in the last column.
      - clock tree stage log, ``scripts/clock_slew.tcl`` and
        ``scripts/clock_tree.tcl`` on the trees of trials t1 and F1, which
        pass at SS and FF on placement parasitics (runs/18_release12_trials.rst). On the release 1.2
-       layout: not yet run.
+       layout (run 20, runs/20_signoff.rst): insertion 325.5 ps and skew
+       57.4 ps at SS, 206.3 ps and 33.1 ps at FF, and clock slew 68.2 ps at
+       worst at every corner and mode, after the ECO put a buffer before
+       lane 0 bank 0's gate (71.4 ps there before it; run 19 failed there
+       at 71.6 ps, runs/19_signoff.rst)
    * - C3
      - serious
      - The lane fences took the registers of ``g_lane[i]`` and the cells
@@ -568,8 +572,9 @@ on it says so in the last column.
        1.1 met at 78.78 mW (1.46% on VDD, 1.78% on VSS). The table is
        recomputed on the pinned die (1.1 W/mm2, 15 VDD and 12 VSS pads).
      - sign-off power and ir checks on trial t1's routed layout: 49.27 mW,
-       drop 1.09% and 1.11% (runs/18_release12_trials.rst). On the release 1.2 layout: not yet
-       run.
+       drop 1.09% and 1.11% (runs/18_release12_trials.rst). On the release 1.2 layout (run 20):
+       49.27 mW, drop 1.09% and 1.11%, passing in the release run at
+       b67b4b1 (runs/20_signoff.rst)
    * - D2
      - moderate
      - In shift every SRAM gate is open while the bank enable, write and
@@ -624,7 +629,11 @@ on it says so in the last column.
        its 256 nets count with the leaf bus in the risk-net measure.
      - F4's worst path after the tree is this path, at +89.3 ps against
        the +70 ps margin, and its global route ends at +56.3 ps (runs/18_release12_trials.rst).
-       Sign-off slack on the release 1.2 layout: not yet run.
+       Sign-off slack on the release 1.2 layout (run 20, unfenced): setup
+       +60.7 ps and hold +15.1 ps in both modes (runs/20_signoff.rst); the
+       worst path from a leaf register, read by OpenSTA in a session on run
+       20's final database and extraction at SS, is +293.8 ps, to lane 3's
+       ``stage1_nan``. F4's routed slack was not read.
    * - D6
      - minor
      - The register port gave about 3 ``cfg_clk`` and 3 ``core_clk`` cycles
@@ -695,7 +704,8 @@ on it says so in the last column.
        (22,383 and 21,827 um2) lie past it.
      - The Outline section gives both as the stop counts them: 53.08% for
        release 1.1 and 53.43% for 5c72948, against 54%.
-     - trial synthesis of 5c72948; the size check, not yet run
+     - trial synthesis of 5c72948; on run 20, 53.12% at placement by the
+       utilization check and 95,629 cells by sign-off's size check
    * - D13
      - minor
      - The insertion estimate took 250 um for the longest route. On the

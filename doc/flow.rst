@@ -508,6 +508,8 @@ behind a lane clock gate copy that already had ``ICGx8DC``. The clock
 input of an SRAM's gate is checked like a register's, since run 19 read
 71.6 ps there at SS, and a net with a single slow load gets its buffer from
 the script itself, because ``insert_buffer`` refuses a load kept from repair.
+In run 20 it put a ``BUFx6f`` before lane 0 bank 0's gate (71.4 ps before),
+and every tree pin then met the limit (68.2 ps at SS at worst).
 
 Repair takes the extraction for the nets that it leaves alone and estimates
 the nets that it makes or changes from placement. It repairs slew and

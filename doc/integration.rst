@@ -32,7 +32,7 @@ spine.
      - Ports
      - Partner
      - Layers
-     - Position in the committed abstract (run 17)
+     - Position in the committed abstract (run 20; the same as run 17's)
    * - west
      - ``s_query_*``
      - feature extractor
@@ -129,9 +129,11 @@ Insertion delay and skew
 
 The ``core_clk`` insertion delay is counted from the pin to every register
 and SRAM clock pin. The Liberty models carry it as the clock tree path of
-``core_clk``. Run 17, extracted, gave these figures (ps), within the
-specification's 350 ps and 80 ps at both corners. The latest pin at both
-corners is a query buffer register (``u_query_buffer.query_word[13]``).
+``core_clk``. Run 20 (release 1.2), extracted, gave these figures (ps),
+within the specification's 350 ps and 80 ps at both corners. The latest pin
+at both corners is lane 0 bank 0's SRAM clock pin
+(``u_centroid_store.g_lane[0].g_bank[0].u_bank.u_macro/clk``), behind its
+clock gate and the buffer that the ECO put before the gate.
 
 .. list-table::
    :header-rows: 1
@@ -142,18 +144,18 @@ corners is a query buffer register (``u_query_buffer.query_word[13]``).
      - Latest
      - Skew
    * - slow
-     - 256.6
-     - 291.3
-     - 332.4
-     - 75.7
+     - 268.1
+     - 292.4
+     - 325.5
+     - 57.4
    * - fast
-     - 170.2
-     - 188.1
-     - 213.9
-     - 43.7
+     - 173.2
+     - 188.8
+     - 206.3
+     - 33.1
 
-The slow model carries 317.1 ps at ``core_clk`` and the fast model
-204.3 ps, which with the late derate of 1.05 agree with the clock tree
+The slow model carries 310.5 ps at ``core_clk`` and the fast model
+197.1 ps, which with the late derate of 1.05 agree with the clock tree
 check within 0.7 ps.
 
 The typical corner is given by the typical model only.
@@ -389,12 +391,15 @@ search, 50.9 mW of it in the SRAMs, with 1.5 mW added to each SRAM's own
 Liberty power. The sign-off limits take the same basis: 1.5 mW for each
 SRAM on top of its view's own power.
 
-On that basis run 17's layout draws 78.78 mW at the typical corner over the
-workload's search, 50.94 mW of it in the SRAMs, which is 113 mA in each
-rail at 0.7 V. Sign-off's drop check gives a worst static drop of 10.2 mV
-(1.46%) on VDD, at a ``core_clk`` tree buffer (x 171.3 um, y 105.6 um), and
-12.4 mV (1.78%) on VSS, at the bucket table's SRAM (x 236.6 um,
-y 142.9 um), with the bump sources above (runs/17_signoff.rst). The chip's drop comes on top of it.
+On that basis run 20's layout (release 1.2) draws 49.27 mW at the typical
+corner over the workload's search, 21.96 mW of it in the SRAMs, which is
+70 mA in each rail at 0.7 V. Each SRAM's clock gate opens only for its
+bank's accesses, so the views' own power falls from release 1.1's 31.44 mW
+to 2.46 mW, and the 19.50 mW of the 1.5 mW basis stays. Sign-off's drop
+check gives a worst static drop of 7.62 mV (1.09%) on VDD, at a
+``core_clk`` tree buffer (x 185.4 um, y 112.6 um), and 7.76 mV (1.11%) on
+VSS, at another (x 38.9 um, y 90.7 um), with the bump sources above
+(runs/20_signoff.rst). Release 1.1 drew 78.78 mW, with 1.46% and 1.78%. The chip's drop comes on top of it.
 
 Scan
 ----
@@ -409,18 +414,18 @@ each chain is clocked by one clock only, so none needs a lockup latch.
 
    * - Chain
      - Clock
-     - Flops (run 17)
+     - Flops (run 20)
      - Data at ``scan_out``
      - ``scan_in`` and ``scan_out`` pins
-   * - 0, 1, 2, 4, 5, 6
+   * - 0
      - ``core_clk``
-     - 1,377
+     - 1,417
      - inverted
      - one pair on the south edge at the centre of each eighth of the core
        width, chain 0 in the west
-   * - 3, 7
+   * - 1 to 7
      - ``core_clk``
-     - 1,378
+     - 1,418
      - as shifted in
      - as above
    * - 8
@@ -429,8 +434,8 @@ each chain is clocked by one clock only, so none needs a lockup latch.
      - as shifted in
      - south edge, 10 um from the west core edge
 
-The eight ``core_clk`` chains hold equal shares of the 11,018 ``core_clk``
-flops of the frozen RTL in strips from west to east, so their lengths
+The eight ``core_clk`` chains hold equal shares of the 11,343 ``core_clk``
+flops of release 1.2's RTL in strips from west to east, so their lengths
 follow from the RTL, while the flops on each chain follow the placement.
 The test patterns are made from the hand-off netlist.
 

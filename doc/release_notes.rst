@@ -31,27 +31,92 @@ gate: the gate is held off the tree builder, sized to ``ICGx8DC`` and fed
 from the net of the nearest register leaf buffer, in place of release
 1.1's SRAM leaf buffer.
 
-Release 1.2 has no layout yet. A trial build of 5c72948 through the final
-stage without the ECO (trial t1, runs/18_release12_trials.rst) draws
-49.27 mW at the workload, 2.46 mW of it in the SRAM views, and passes
-sign-off's slack, power and ir checks. The lane fence trials F1, F2 and F4
-on this RTL are in the same record. F4 meets the lane register spread and
-every stage margin through global route, but its routed leaf bus with the
-leaf words is 30% longer than release 1.1's, so the flow does not fence
-the lanes, and the spread stays open. ``make signoff
-SIGNOFF_RECORD=--record NUM_CORES=6`` at commit 0062f32 (run 19,
-runs/19_signoff.rst) was started from an empty build. Its final layout meets
-every stage margin and the insertion and skew limits (314.0 ps and 45.7 ps
-at SS), but one SRAM gate's clock input reads 71.6 ps at SS against the
-70 ps clock slew limit, and the ECO's clock repair now checks that pin.
-Its ``signoff`` run failed only ``rebuilt`` (release 1.1's views), with
-setup +65.5 ps, hold +15.4 ps and 49.27 mW at the workload. A
-build with it, the views, the release run and this section's figures are
-still to come, and release 1.2 is not signed off.
+Release 1.2 is the layout of run 20, ``make signoff
+SIGNOFF_RECORD=--record NUM_CORES=6`` at commit 603bed2
+(runs/20_signoff.rst). Its build folder held the stages of run 19, the same
+command at commit 0062f32 from an empty build (runs/19_signoff.rst), and
+the content keys kept them through detailed route, since the flow inputs
+differ only in ``flow/eco_clock.tcl``. Run 19's final layout had failed the
+clock slew limit at one pin, the clock input of lane 0 bank 0's SRAM gate
+(71.6 ps at SS), which the ECO's clock repair did not check. In run 20 the
+ECO checks it and put a buffer before the gate, and every tree pin met the
+limit. Every sign-off check passed in run 20 but ``rebuilt``, which
+compared release 1.1's views. Run 20's LEF and models were committed at
+commit b67b4b1. The release run, ``signoff run signoff/gumiho_ann.toml
+--release`` at that commit on run 20's layout, ended SIGNOFF PASS with 31
+checks passed, ``rebuilt`` 4 of 4 and every planted fault caught (14 of
+14).
+
+The trials before it (runs/18_release12_trials.rst) judged the tree, the
+power and the lane fences. Trial F4, with the lanes and the leaf fetch in
+regions of their own, meets the lane register spread and every stage
+margin through global route, but its routed leaf bus with the leaf words is
+30% longer than release 1.1's, so the flow does not fence the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Release 1.1
+     - Release 1.2
+   * - sign-off setup and hold slack, both modes, every corner
+     - 0 ps
+     - +45.7 ps and +11.5 ps
+     - +60.7 ps and +15.1 ps
+   * - stage margins, placement, tree, global route, routed
+     - +120, +70, +35, 0 ps
+     - +125.6, +115.8, +55.5, +18.5 ps
+     - +125.2, +119.4, +57.7, +38.6 ps
+   * - ``core_clk`` insertion and skew, slow corner, SRAM pins included
+     - 350 ps and 80 ps
+     - 256.6 to 332.4 ps, 75.7 ps
+     - 268.1 to 325.5 ps, 57.4 ps
+   * - ``core_clk`` insertion and skew, fast corner
+     - 350 ps and 80 ps
+     - 170.2 to 213.9 ps, 43.7 ps
+     - 173.2 to 206.3 ps, 33.1 ps
+   * - clock slew at every tree pin, slow corner
+     - 70 ps
+     - 65.4 ps
+     - 68.2 ps
+   * - power at the workload, typical corner
+     - 55 mW for release 1.2 (44.5 mW budget)
+     - 78.78 mW, 31.44 mW of it in the SRAM views
+     - 49.27 mW, 2.46 mW of it in the SRAM views
+   * - static drop
+     - 2% a rail
+     - 1.46% VDD, 1.78% VSS
+     - 1.09% VDD, 1.11% VSS
+   * - SLVT share
+     - 32%
+     - 0.42%
+     - 0.18%
+   * - hand-off models against the layout's timing
+     - 1% or 2 ps
+     - within 1.17 ps; insertion within 0.7 ps
+     - within 1.70 ps; insertion within 0.7 ps
+   * - routed SRAM outputs, leaf bus and leaf words (``make risk-nets``)
+     - no longer than release 1.1's, to adopt lane fences
+     - 78,536 um
+     - 80,894 um (not fenced)
+
+Power by group at the workload, in mW (``scripts/power_groups.py`` on
+sign-off's power table): SRAM views 31.44 to 2.46, SRAM basis 19.50 to
+19.50, clock tree 4.65 to 4.43, registers 9.21 to 9.28, logic 13.99 to
+13.61. The total is 4.77 mW over the specification's 44.5 mW budget, and
+the SRAM basis of 1.5 mW for each SRAM is most of what remains.
+
+Release 1.2 is not signed off, because two own checks fail. Both stand in
+``signoff/pending``. Correlation reads 25.1% of nets and 44.8% of
+endpoints on run 20's layout. The lane register spread is wider than each
+lane's channel on every lane (lane 0 at x 14.6 to 81.4 um against 58.6 to
+78.6 um).
 
 Release 1.0 and 1.1 stay buildable from their commits: release 1.0 from
 b61d6ba (run 13) and release 1.1 from 5642007 (run 17), with release 1.1's
-views at 8699004.
+views at 8699004. Release 1.2 builds from commit 603bed2, with its views at
+b67b4b1.
 
 Release 1.1
 -----------
@@ -159,7 +224,8 @@ runs from the same tree (runs/repeatable_build.rst). A rebuild that takes
 run 12's path fails ``rebuilt`` on the committed models. The views of
 release 1.0 are those of run 13, and the commits above rebuild them only
 when the stage takes run 13's path. They stand in ``views/`` up to commit
-5642007, and later commits hold release 1.1's.
+5642007. Release 1.1's stand from commit 8699004 to 603bed2, and release
+1.2's, from run 20's layout, from commit b67b4b1.
 
 Deliverables
 ------------
@@ -180,8 +246,8 @@ Deliverables
        database and not committed
 
 The committed views are generated by ``make handoff`` and copied by ``make
-update-views``. Sign-off's rebuilt check compared them with a fresh build
-of run 13's layout in runs 13b and 13c and in the release run (4 of 4
+update-views``. Sign-off's rebuilt check compared release 1.2's with a
+fresh build of run 20's layout in the release run at b67b4b1 (4 of 4
 equal). The integration notes give the placement, clock, supply, reset, register and
 scan figures for the chip.
 

@@ -377,3 +377,12 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 0
      - 13,301 cells without the SRAMs
+   * - `20_signoff <20_signoff.rst>`_
+     - 603bed2 (make signoff, 6 threads, run 19's stages kept through detailed route; release 1.2)
+     - GDS, full sign-off, SIGNOFF FAIL (rebuilt: release 1.1's views), 28 passed; release run at b67b4b1 SIGNOFF PASS, 31 passed
+     - +60.7 (sign-off, func SS)
+     - 0.0
+     - +15.1 (sign-off, FF)
+     - 0
+     - 0
+     - 13,301 cells without the SRAMs
