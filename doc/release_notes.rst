@@ -45,7 +45,10 @@ compared release 1.1's views. Run 20's LEF and models were committed at
 commit b67b4b1. The release run, ``signoff run signoff/gumiho_ann.toml
 --release`` at that commit on run 20's layout, ended SIGNOFF PASS with 31
 checks passed, ``rebuilt`` 4 of 4 and every planted fault caught (14 of
-14).
+14). Run 20b, the same command from an empty build folder, started at
+603bed2 and started again at 8c908d9 once its final stage had ended, gave
+the same final layout and ended SIGNOFF PASS with 29 checks passed, with
+``rebuilt`` passing against the committed views.
 
 The trials before it (runs/18_release12_trials.rst) judged the tree, the
 power and the lane fences. Trial F4, with the lanes and the leaf fetch in

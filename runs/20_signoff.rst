@@ -144,3 +144,24 @@ same slack, power and drop as above. It took 33 minutes at -j 8.
 
 Two own checks fail on this layout, correlation and the lane register
 spread, and stand in ``signoff/pending``, so release 1.2 is not signed off.
+
+Run 20b: the same layout from an empty build
+--------------------------------------------
+
+``make signoff SIGNOFF_RECORD=--record NUM_CORES=6`` was started at commit
+603bed2 in a second clone beside the lock, with an empty build folder, so
+that the command made every flow stage itself. Through detailed route its
+stages' metrics and the violation counts of every detailed-route iteration
+equal run 19's, and its ECO made the same two clock buffers. Once its final
+stage had ended (3 hours 6 minutes after the start), the command was
+stopped, the clone was brought to commit 8c908d9, whose flow inputs are the
+same, and the command was started again there. The content keys kept every
+stage, and it ran the own checks, the hand-off views and ``signoff``
+(47 minutes).
+
+Its final extraction equals run 20's but for the SPEF's date line, and its
+synthesis netlist is the same file. The own checks gave run 20's figures,
+with the same two failures (correlation and the lane register spread).
+The ``signoff`` run ended SIGNOFF PASS with 29 checks passed, ``rebuilt``
+4 of 4 against the views committed from run 20, and the same figures as
+run 20; the recorded ``runs/signoff.csv`` came out unchanged.

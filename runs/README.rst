@@ -386,3 +386,12 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 0
      - 13,301 cells without the SRAMs
+   * - `20_signoff <20_signoff.rst>`_ (20b)
+     - 603bed2 from an empty build, started again at 8c908d9 after the final stage (6 threads)
+     - GDS, full sign-off, SIGNOFF PASS, 29 passed, rebuilt 4 of 4 against run 20's views
+     - +60.7 (sign-off, func SS)
+     - 0.0
+     - +15.1 (sign-off, FF)
+     - 0
+     - 0
+     - 13,301 cells without the SRAMs

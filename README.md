@@ -34,7 +34,7 @@ through detailed route, since only `flow/eco_clock.tcl` differs. Every
 sign-off check passed in it but `rebuilt`, which compared release 1.1's
 views. Its views were committed at b67b4b1, and the release run at that
 commit, `signoff run signoff/gumiho_ann.toml --release` on run 20's layout,
-ended SIGNOFF PASS with 31 checks passed, `rebuilt` 4 of 4 and every planted fault caught (14 of 14). Two own checks still fail, correlation and the lane register spread, so
+ended SIGNOFF PASS with 31 checks passed, `rebuilt` 4 of 4 and every planted fault caught (14 of 14). Run 20b, the same command from an empty build folder (started at 603bed2 and, after its final stage, again at 8c908d9 with the same flow inputs), gave the same final layout and ended SIGNOFF PASS with 29 checks passed, `rebuilt` passing against run 20's views. Two own checks still fail, correlation and the lane register spread, so
 release 1.2 is not signed off. The table gives run 20's figures unless
 another run is named.
 
