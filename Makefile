@@ -242,3 +242,4 @@ ci-early: ci-place
 
 include flow/own_checks.mk
 include flow/handoff.mk
+include eco/eco.mk

@@ -361,11 +361,39 @@ Result stream
 
 Each query that was not dropped gives one result packet of 8 beats, with
 ``m_result_tlast`` on the eighth. Beat ``b`` holds entry ``2b`` in bits 63:0 and
-entry ``2b + 1`` in bits 127:64. An entry is {valid, 7 zero bits, ID[23:0],
-distance[31:0]}, from bit 63 down. An unfilled entry is {0, 0, 0xFFFFFF,
-0x7F800000}. The packet of a query starts after its last descriptor has been
-considered. ``m_result_tdata`` and ``m_result_tlast`` hold while
-``m_result_tvalid`` is high and ``m_result_tready`` is low.
+entry ``2b + 1`` in bits 127:64. An entry is {valid, read error, 6 zero bits,
+ID[23:0], distance[31:0]}, from bit 63 down. An unfilled entry is {0, read
+error, 0, 0xFFFFFF, 0x7F800000}. The packet of a query starts after its last
+descriptor has been considered. ``m_result_tdata`` and ``m_result_tlast`` hold
+while ``m_result_tvalid`` is high and ``m_result_tready`` is low.
+
+Read error
+~~~~~~~~~~
+
+The read error bit (bit 62 of an entry, so bits 62 and 126 of every beat) is
+new in release 1.3. In release 1.2 it is 0, as are bits 61:56 in both
+releases.
+
+The bit is 1 in every entry of a query's packet, filled or not, when at least
+one descriptor beat of that query returned ``RRESP`` other than OKAY (SLVERR,
+DECERR or EXOKAY), and 0 otherwise. A query that reads nothing (``BUDGET`` 0,
+buckets of count 0 only) gives 0. The bit holds from the packet's first beat
+to its last handshake, like the rest of ``m_result_tdata``.
+
+Each descriptor beat gives one slot at the k-best list input, inserted if
+its beat was OKAY and not inserted otherwise. The block keeps one read error
+register, which drives bits 62 and 126 directly. It is set when a slot of a
+beat that was not OKAY passes the list input, and cleared when the last beat
+of a packet is accepted and by a core reset. A set in the cycle of the clear
+wins. Every slot of a query, a bad beat's included, passes the list input
+only after the previous query's packet has been sent, and a packet starts
+only after its query's last slot has passed. The bit in a packet therefore
+always belongs to that packet's query.
+
+``STATUS.READ_ERR`` is set by the same beats as in release 1.2 and is
+independent of the result bit: clearing it changes no packet, and a packet's
+last beat does not clear it. The budget count, the walk and the throughput
+are those of release 1.2.
 
 Register port
 -------------
@@ -536,7 +564,26 @@ Requests that meet
    * - a result beat, an AR address and a query beat in the same cycle
      - independent; no order between interfaces is defined
    * - a burst with a non-OKAY beat
-     - the burst completes, the bad beats are counted and not considered
+     - the burst completes, the bad beats are counted and not considered, and
+       the query's packet has the read error bit set (release 1.3)
+   * - a result packet stalled by ``m_result_tready`` while a beat of the next
+       query is not OKAY (release 1.3)
+     - the stalled packet keeps its read error bit to its last beat; the next
+       query's slots wait for that beat to be accepted, and the next packet has
+       the bit set
+   * - the last descriptor beat of a query not OKAY (release 1.3)
+     - the packet starts after that slot and has the bit set from beat 0
+   * - every descriptor beat of a query not OKAY (release 1.3)
+     - every entry is unfilled, with the read error bit set
+   * - a core reset during a packet whose read error bit is set (release 1.3)
+     - the packet is dropped and the bit is cleared; the next packet carries
+       only its own query's beats
+   * - a ``cfg_clk`` reset alone during a search or a packet (release 1.3)
+     - the read error bit and the packet are unchanged
+   * - a write of 1 to ``STATUS.READ_ERR`` during a search with a bad beat
+     (release 1.3)
+     - the status bit is cleared as usual; the packet's read error bit is not
+       changed
 
 Resets
 ------

@@ -1,0 +1,28 @@
+# Release 1.3: the read error bit as a functional ECO on release 1.2's final
+# database. The patched copy of the RTL and bench is written by make eco-tree.
+include = ["signoff/gumiho_ann.limits.toml", "signoff/gumiho_ann.shared.toml", "signoff/gumiho_ann.bumps.toml"]
+name = "gumiho_ann_eco"
+design = "eco/design.json"
+
+# make signoff points both at the clean checkout's build
+[vars]
+base = "build/flow/results/asap7/gumiho_ann/lanes4"
+results = "build/flow/results/asap7/gumiho_ann/lanes4_eco"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# table read-back, its acknowledge, resets in it and the bank clock gates
+[[extra_bench]]
+top = "gumiho_ann_readback_tb"
+files = ["build/eco/tree/tb/gumiho_ann_tb_pkg.sv", "build/eco/tree/tb/gumiho_ann_tb_fabric.sv", "build/eco/tree/tb/gumiho_ann_tb_query_source.sv", "build/eco/tree/tb/gumiho_ann_tb_result_sink.sv", "build/eco/tree/tests/gumiho_ann_readback_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=readback", "+test=search_readback", "+test=reset_readback"]
+
+# result bits that the interface fixes in release 1.3
+[[allow]]
+what = "constant_output"
+names = ["m_result_tdata[31]", "m_result_tdata[56]", "m_result_tdata[57]", "m_result_tdata[58]", "m_result_tdata[59]", "m_result_tdata[60]", "m_result_tdata[61]", "m_result_tdata[95]", "m_result_tdata[120]", "m_result_tdata[121]", "m_result_tdata[122]", "m_result_tdata[123]", "m_result_tdata[124]", "m_result_tdata[125]"]
+reason = "each result entry has six zero bits above its ID, and a squared distance has a zero sign bit"
