@@ -184,6 +184,8 @@ bump-sources:
 # stage whose inputs' content differs from the last build; remove
 # build/signoff_tree to rebuild everything.
 # It runs even when an own check fails, so that every failure is reported.
+# Release 1.3's ECO then runs on the final database and sign-off's
+# extraction of it, and is signed off in its own configuration.
 # The hand-off views are built ahead of sign-off, which compares them with
 # the committed ones.
 CLEAN_TREE = $(BUILD)/signoff_tree
@@ -191,8 +193,9 @@ CLEAN_TREE = $(BUILD)/signoff_tree
 # the record check of later runs to compare with
 SIGNOFF_RECORD ?=
 CLEAN_RESULTS = $(CLEAN_TREE)/build/flow/results/asap7/gumiho_ann/lanes4
+CLEAN_ECO_RESULTS = $(CLEAN_TREE)/build/flow/results/asap7/gumiho_ann/lanes4_eco
 signoff:
-	git diff --quiet HEAD -- rtl tb constraints signoff design.json || { echo "signoff: the working tree differs from HEAD"; exit 1; }
+	git diff --quiet HEAD -- rtl tb tests model constraints signoff design.json eco || { echo "signoff: the working tree differs from HEAD"; exit 1; }
 	mkdir -p $(CLEAN_TREE)
 	find $(CLEAN_TREE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
 	git archive HEAD | tar -x -C $(CLEAN_TREE)
@@ -206,7 +209,13 @@ signoff:
 	  CLOCK_TREE_SPEF=$(CLEAN_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) -j3 handoff RESULTS=$(CLEAN_RESULTS) CLOCK_TREE_LOGS=$(CLEAN_TREE)/build/own_checks HANDOFF_JOBS=3 || status=1; \
 	signoff run signoff/gumiho_ann.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff_full \
-	  -D results=$(patsubst $(PROJECT)/%,%,$(CLEAN_TREE))/build/flow/results/asap7/gumiho_ann/lanes4 || status=1; \
+	  -D results=$(patsubst $(PROJECT)/%,%,$(CLEAN_RESULTS)) || status=1; \
+	$(MAKE) eco-tree || status=1; \
+	$(MAKE) -C $(CLEAN_TREE) eco-layout NUM_CORES=$(NUM_CORES) ECO_PARASITICS=$(BUILD)/signoff_full/parasitics || status=1; \
+	$(MAKE) -C $(CLEAN_TREE) -k eco-checks NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) eco-handoff RESULTS=$(CLEAN_RESULTS) ECO_RESULTS=$(CLEAN_ECO_RESULTS) ECO_OWN_CHECKS=$(CLEAN_TREE)/build/own_checks_eco || status=1; \
+	signoff run signoff/gumiho_ann_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff_eco \
+	  -D results=$(patsubst $(PROJECT)/%,%,$(CLEAN_RESULTS)) -D eco=$(patsubst $(PROJECT)/%,%,$(CLEAN_ECO_RESULTS)) || status=1; \
 	exit $$status
 
 # trial synthesis at three lane counts; make -j3 runs them side by side
@@ -226,8 +235,8 @@ trial-synth-%: $(PLATFORM_SETUP)/platform.mk
 SIGNOFF_CORES ?= 6
 SIGNOFF_RUN = signoff run signoff/gumiho_ann.toml -j $(SIGNOFF_CORES)
 
-.PHONY: ci ci-model ci-bench ci-early
-ci: ci-model ci-bench ci-early
+.PHONY: ci ci-model ci-bench ci-early ci-eco
+ci: ci-model ci-bench ci-early ci-eco
 
 ci-model:
 	python3 model/gumiho_model.py --self-test
@@ -239,6 +248,10 @@ ci-bench:
 
 ci-early: ci-place
 	$(SIGNOFF_RUN) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff_ci_early
+
+# release 1.3's patched copy: its model and cases, then its bench
+ci-eco: eco-tree
+	signoff run signoff/gumiho_ann_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_ci_eco
 
 include flow/own_checks.mk
 include flow/handoff.mk

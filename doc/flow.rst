@@ -524,6 +524,22 @@ guides with the route stage's arguments. The stage stops when the route
 ends with a violation. It then fills, writes the database and reports
 timing on a new extraction.
 
+That extraction, and the flow's final one, use the via resistances that
+``set_rc.tcl`` writes into the database, the fitted values of
+``flow/layer_rc.tcl`` (41.6 ohm a cut on V2 against the platform's 17.2).
+Sign-off sets the platform's values before it extracts. The flow's nets
+therefore carry about 1.5 times sign-off's resistance at equal capacitance,
+and the slew count and slack that the stage prints at its end are
+pessimistic. On run 20 the stage counted 213 pins over the flow's 270 ps
+limit, on 16 nets (mostly the branch heap's push key and node fanout, and
+two ``scan_en`` nets, no clock, port or SRAM pin), and gave +38.6 ps of
+setup. The same session read with sign-off's extraction counts none and
+gives +60.7 ps and +15.1 ps, sign-off's figures, and the worst of the 213
+pins is then 240 ps at SS and 255 ps at FF, against Liberty's 320 ps. An
+extraction of run 20's ``6_final.odb`` with the platform's via values equals
+sign-off's ``SS.spef`` apart from its date line. None of the 213 is a miss of
+a sign-off limit, so the stage is left as it is.
+
 Its first run (run 07) rerouted the whole block from its old wires, with
 1.2 million violations in the first pass, because the extraction had
 rewritten them. Routing only the changed nets (commit 9c8ec20) stopped at

@@ -380,15 +380,17 @@ DECERR or EXOKAY), and 0 otherwise. A query that reads nothing (``BUDGET`` 0,
 buckets of count 0 only) gives 0. The bit holds from the packet's first beat
 to its last handshake, like the rest of ``m_result_tdata``.
 
-Each descriptor beat gives one slot at the k-best list input, inserted if
-its beat was OKAY and not inserted otherwise. The block keeps one read error
-register, which drives bits 62 and 126 directly. It is set when a slot of a
-beat that was not OKAY passes the list input, and cleared when the last beat
-of a packet is accepted and by a core reset. A set in the cycle of the clear
-wins. Every slot of a query, a bad beat's included, passes the list input
-only after the previous query's packet has been sent, and a packet starts
-only after its query's last slot has passed. The bit in a packet therefore
-always belongs to that packet's query.
+Each descriptor beat gives one slot at the k-best list input. The distance
+of an OKAY beat is then considered by the rules of the k-best list, and the
+slot of a beat that was not OKAY is never considered. The block keeps one
+read error register, which drives bits 62 and 126 directly. It is set when a
+slot of a beat that was not OKAY passes the list input, and cleared when the
+last beat of a packet is accepted and by a core reset. Every slot of a query,
+a bad beat's included, passes the list input only after the previous query's
+packet has been sent, and a packet starts only after its query's last slot
+has passed. No slot therefore passes while a packet is being sent, so a set
+and a clear never fall in one cycle (the register would keep the set), and
+the bit in a packet always belongs to that packet's query.
 
 ``STATUS.READ_ERR`` is set by the same beats as in release 1.2 and is
 independent of the result bit: clearing it changes no packet, and a packet's

@@ -584,9 +584,16 @@ core needs about 31,000 um2. At 3:2 this is a core of about 216 x 144 um.
 The trial synthesis gave 97,823 cells and 21,827 um2 with the SRAMs at four
 lanes, so the flow sizes the core from the synthesized area instead
 (``flow/outline.tcl``), with each plain flop counted at the area of its scan
-replacement. For the RTL first frozen (see RTL freeze below) this was 22,383
-um2, which gives a core of 253.584 x 168.480 um and a die of 257.904 x
-172.800 um (44,566 um2), the outline limit. The limit was fixed at that
+replacement. For the RTL first frozen (commit dcdb5a4, see RTL freeze below)
+synthesis gives 21,573 um2 of cells and macros, and its 11,102 plain flops
+at the area of their scan replacements add 809 um2, which makes 22,383 um2.
+With an allowance for about 11,360 tap and end cap cells (331 um2), the core
+at 53% and 3:2 comes to 42,856 um2. The rows and the site grid round it to
+253.584 x 168.480 um (78 steps of 2.16 um in height and 587 of 0.432 um in
+width), and the 2.16 um margin on each side gives a die of 257.904 x
+172.800 um (44,566 um2), the outline limit. A trial synthesis of dcdb5a4
+with the present tools gives the same 92,996 cells as its first run, and
+that commit's ``flow/outline.tcl`` prints these figures. The limit was fixed at that
 freeze and holds for every later one. The flow pins a smaller core of
 242.784 x 162.000 um (die 247.104 x 166.320 um, 41,098 um2), whose views the
 chip places, and stops when the synthesized area would fill it more than one

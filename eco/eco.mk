@@ -19,3 +19,72 @@ eco-tree:
 	@rsync -rc --delete $(ECO_TREE).new/ $(ECO_TREE)/
 	@rm -rf $(ECO_TREE).new
 	@echo "eco-tree: $(ECO_TREE) with $(notdir $(ECO_PATCHES))"
+
+# reference netlist: the patched RTL through the same synthesis
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/gumiho_ann/$(ECO_VARIANT)
+ECO_RTL_FILES = $(patsubst $(PROJECT)/rtl/%,$(ECO_TREE)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-synth
+eco-synth: eco-tree
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(ECO_VARIANT) RTL_FILES="$(ECO_RTL_FILES)"
+
+# the patch: new registers and their cones, from the reference netlist
+ECO_BASE ?= $(RESULTS)
+ECO_PARASITICS ?= $(BUILD)/signoff_full/parasitics
+ECO_PATCH = $(ECO_RESULTS)/eco_patch.tcl
+ECO_STAMPS := $(WORK_HOME)/stamps/$(ECO_VARIANT)
+
+.PHONY: eco-patch eco-layout eco-checks eco-handoff eco-update-views
+eco-patch: eco-synth
+	python3 eco/cone.py --reference $(ECO_RESULTS)/1_2_yosys.v --frozen $(ECO_BASE)/1_2_yosys.v --output $(ECO_PATCH)
+
+# The ECO opens release 1.2's final database and sign-off's extraction of
+# it, and is written as the fill stage of its own variant, from which the
+# flow's report and GDS stages make the final files. It is redone when the
+# scripts, the patch or the frozen layout's netlist and extraction differ.
+ECO_KEY_INPUTS = eco/read_error.tcl eco/cone.py $(ECO_PATCH) $(ECO_BASE)/6_final.v
+eco-layout: eco-patch
+	@mkdir -p $(ECO_STAMPS)
+	@{ cat $(ECO_KEY_INPUTS); grep -hv '^\*DATE' $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef; } | sha256sum > $(ECO_STAMPS)/layout.key.new
+	@if cmp -s $(ECO_STAMPS)/layout.key.new $(ECO_STAMPS)/layout.key && [ -f $(ECO_STAMPS)/layout.done ]; then \
+	  echo "eco-layout: unchanged, kept"; rm $(ECO_STAMPS)/layout.key.new; \
+	else \
+	  rm -f $(ECO_STAMPS)/layout.done && mv $(ECO_STAMPS)/layout.key.new $(ECO_STAMPS)/layout.key && \
+	  cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb && \
+	  cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc && \
+	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT)/eco/read_error.tcl RUN_LOG_NAME_STEM=5_5_read_error \
+	    FLOW_VARIANT=$(ECO_VARIANT) ECO_PATCH=$(ECO_PATCH) ECO_PARASITICS=$(ECO_PARASITICS) && \
+	  $(MAKE) --no-print-directory eco-final && \
+	  touch $(ECO_STAMPS)/layout.done; \
+	fi
+	@test -f $(ECO_STAMPS)/layout.done
+
+.PHONY: eco-final
+eco-final:
+	$(ORFS_LAYOUT) do-6_report do-gds FLOW_VARIANT=$(ECO_VARIANT)
+
+# the own checks on the ECO's layout; the floorplan is release 1.2's
+ECO_OWN_CHECKS = $(BUILD)/own_checks_eco
+eco-checks:
+	@status=0; \
+	FLOORPLAN_DB=$(ECO_BASE)/2_floorplan.odb PLACED_DB=$(ECO_RESULTS)/5_5_read_error.odb PLATFORM_SETUP=$(PLATFORM_SETUP) \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_eco.log 2>&1 || status=1; \
+	grep -E '^(miss|FLOORPLAN|Error)' $(BUILD)/check_floorplan_eco.log; \
+	python3 eco/new_endpoints.py $(WORK_HOME)/logs/asap7/gumiho_ann/$(ECO_VARIANT)/5_5_read_error.log || status=1; \
+	$(MAKE) --no-print-directory -k scan_flush reset_sim reset_sim_final clock_tree clock_slew slvt_share correlation \
+	  OWN_CHECKS=$(ECO_OWN_CHECKS) RESULTS=$(ECO_RESULTS) SCAN_FLUSH_DB=$(ECO_RESULTS)/6_final.odb \
+	  CLOCK_TREE_DB=$(ECO_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory -k utilization stage_margins OWN_CHECKS=$(ECO_OWN_CHECKS) RESULTS=$(ECO_BASE) || status=1; \
+	exit $$status
+
+# hand-off views of the ECO's layout
+eco-handoff:
+	$(MAKE) --no-print-directory -j3 handoff RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(BUILD)/handoff_eco \
+	  CLOCK_TREE_LOGS=$(ECO_OWN_CHECKS) HANDOFF_JOBS=3
+
+# the committed views of the ECO, which sign-off compares with a fresh build
+eco-update-views:
+	mkdir -p views/eco
+	cp $(BUILD)/handoff_eco/gumiho_ann.lef $(BUILD)/handoff_eco/gumiho_ann_slow.lib $(BUILD)/handoff_eco/gumiho_ann_typical.lib \
+	  $(BUILD)/handoff_eco/gumiho_ann_fast.lib views/eco/

@@ -115,7 +115,8 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       set next $inst
-    } elseif {[string match BUF* $master]} {
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      # hold cells stand in scan paths from the clock tree stage on
       lassign [scan_loads [[$inst findITerm Y] getNet]] found more
       if {$found ne ""} {
         set next $found

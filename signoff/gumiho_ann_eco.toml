@@ -1,18 +1,41 @@
 # Release 1.3: the read error bit as a functional ECO on release 1.2's final
-# database. The patched copy of the RTL and bench is written by make eco-tree.
-include = ["signoff/gumiho_ann.limits.toml", "signoff/gumiho_ann.shared.toml", "signoff/gumiho_ann.bumps.toml"]
+# database. make eco-tree writes the patched copy of the RTL and the bench;
+# the faults of the own checks are planted in release 1.2's build.
+include = ["signoff/gumiho_ann.limits.toml", "signoff/gumiho_ann.shared.toml", "signoff/gumiho_ann.bumps.toml", "signoff/faults.toml"]
 name = "gumiho_ann_eco"
 design = "eco/design.json"
 
 # make signoff points both at the clean checkout's build
 [vars]
-base = "build/flow/results/asap7/gumiho_ann/lanes4"
-results = "build/flow/results/asap7/gumiho_ann/lanes4_eco"
+results = "build/flow/results/asap7/gumiho_ann/lanes4"
+eco = "build/flow/results/asap7/gumiho_ann/lanes4_eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+synth = "$eco/1_2_yosys.v"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
+
+[frozen]
+start = "$results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 50
+
+# The pins and outline are release 1.2's, so the ECO's LEF is compared with
+# release 1.2's committed one.
+[[rebuilt]]
+committed = "views/gumiho_ann.lef"
+built = "build/handoff_eco/gumiho_ann.lef"
+
+[[rebuilt]]
+committed = "views/eco/gumiho_ann_*.lib"
+built = "build/handoff_eco/gumiho_ann_*.lib"
 
 # table read-back, its acknowledge, resets in it and the bank clock gates
 [[extra_bench]]
