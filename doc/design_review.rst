@@ -727,3 +727,99 @@ on it says so in the last column.
        workload run, and the build record gives their toggle rates beside
        the SRAM view energy.
      - the specification; sign-off power check on trial t1 (runs/18_release12_trials.rst)
+
+Release 1.3 findings
+--------------------
+
+Release 1.3 puts the query's read error into every entry of its result
+packet, as a functional ECO on release 1.2's routed database. The plan's
+change was reviewed from the specification's requirements and the plan
+alone, which found E1 to E5, fixed in the plan. The changed interface
+document and the release 1.2 RTL with its patch (``eco/rtl.patch``) were
+then read by a reviewer who had no part in either, working cases through
+the RTL cycle by cycle and in simulations of the patched copy. That review
+found E6 to E8. It also worked, and found no fault in, each of these: a bad
+beat gives exactly one slot at the list input, in order, 15 cycles after
+its issue; with a packet stalled after beat 2, the next query's bad slot
+passes 16 cycles after the last handshake; a query whose last beat is bad
+has its bit set 3 cycles before beat 0; every beat bad, ``BUDGET`` 0, only
+count-0 buckets and an empty heap at a pop; a core reset in a flagged
+packet, a ``cfg_clk`` reset alone and a write of 1 to ``STATUS.READ_ERR``
+during a search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - serious
+     - Query A's packet sends beats 0 to 2, then ``m_result_tready`` is held
+       low for 120 cycles while query B's first descriptor returns SLVERR.
+       If only insertions waited for the packet, B's bad slot would set the
+       flag and beats 3 to 7 of A would leave with bits 62 and 126 at 1.
+     - Every slot of a query waits at the list input until the previous
+       packet has been sent, and a packet starts only once its query's last
+       slot has passed. In release 1.2 the leaf fetch issues no descriptor
+       while a result is pending or being sent, so every slot, a bad one's
+       included, already waits; the patch adds the register and the
+       assertion that no bad slot passes during a packet.
+     - E1_RUNS
+   * - E2
+     - minor
+     - A flag carried through the result and skid registers would give the
+       reference netlist flops that the ECO does not add.
+     - The flag register drives bits 62 and 126 directly, in the RTL and in
+       the layout. The patched netlist has one new register.
+     - ``equiv`` and ``rtl`` on the ECO's final netlist; scan flush with
+       every core_clk chain at 1,418 flops
+   * - E3
+     - minor
+     - New cells in sites that hold fill could make the placement comparison
+       report the fill as removed.
+     - The ECO removes the fill first and fills again after routing.
+       ``frozen`` does not count fill, so no fill cell is listed.
+     - ``frozen`` in the ECO's sign-off
+   * - E4
+     - minor
+     - The new flop and the scan inputs that the splices move sit between
+       neighbours on different clock leaves, so hold can fail at FF.
+     - Delay cells in front of each new endpoint under 20 ps of hold at the
+       global-route estimate, every existing cell held.
+     - hold at FF in both modes in the ECO's sign-off; the ECO's run record
+   * - E5
+     - minor
+     - The new endpoints did not exist at release 1.2's stage checks.
+     - The ECO times them after placement and after its incremental global
+       route, against the 120 ps and 35 ps margins, and after extraction.
+     - ``eco/new_endpoints.py`` on the ECO's log; the ECO's run record
+   * - E6
+     - serious
+     - With only the RTL patched, the ECO's bench compared every beat with
+       release 1.2's expected results, so the errors run failed on query 0
+       (expected ``80000aeb...``, seen ``c0000aeb...``), and no case put a bad
+       beat beside a stall or a reset.
+     - ``eco/model.patch``, ``eco/bench.patch`` and ``eco/cases.patch`` give
+       the model, bench and cases the new format and the E1 cases.
+     - E6_RUNS
+   * - E7
+     - minor
+     - The interface said an OKAY beat's slot is inserted, while the k-best
+       list takes a distance only when it is below the 16th entry.
+     - The interface says that an OKAY beat's distance is considered by the
+       rules of the k-best list.
+     - the interface document
+   * - E8
+     - minor
+     - "A set in the cycle of the clear wins" cannot happen: no slot passes
+       from one cycle before a packet starts until 15 cycles after its last
+       handshake, so no test can reach it, and a mutant that reverses the
+       priority cannot be caught.
+     - The interface says that no slot passes while a packet is being sent,
+       so a set and a clear never meet. The register keeps the set.
+     - the assertion in ``gumiho_result_stream``; measured over every run of
+       the review's simulations, no cycle held both

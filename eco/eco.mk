@@ -63,6 +63,7 @@ eco-layout: eco-patch
 .PHONY: eco-final
 eco-final:
 	$(ORFS_LAYOUT) do-6_report do-gds FLOW_VARIANT=$(ECO_VARIANT)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 # the own checks on the ECO's layout; the floorplan is release 1.2's
 ECO_OWN_CHECKS = $(BUILD)/own_checks_eco

@@ -49,5 +49,6 @@ for stage, margin in MARGINS.items():
 for miss in misses:
     print(f"miss: {miss}")
 if misses:
-    sys.exit("ECO ENDPOINTS FAIL")
+    print("ECO ENDPOINTS FAIL")
+    sys.exit(1)
 print("ECO ENDPOINTS PASS")

@@ -28,8 +28,8 @@ def draw(dump, svg):
                              f'height="{(y1 - y0) * SCALE:.1f}" fill="#bbbbbb" stroke="black"/>')
             elif field[3] == "E":
                 x, y = float(field[1]), float(field[2])
-                marks.append(f'<circle cx="{x * SCALE:.1f}" cy="{(height - y) * SCALE:.1f}" r="6" fill="none" '
-                             f'stroke="#e41a1c" stroke-width="2"/>')
+                marks.append(f'<circle cx="{x * SCALE:.1f}" cy="{(height - y) * SCALE:.1f}" r="7" fill="#e41a1c" '
+                             f'stroke="black" stroke-width="1"/>')
             else:
                 x, y = float(field[1]), float(field[2])
                 parts.append(f'<circle cx="{x * SCALE:.1f}" cy="{(height - y) * SCALE:.1f}" r="0.5" fill="#d8d8d8"/>')
@@ -54,7 +54,7 @@ def main():
         subprocess.run(["openroad", "-exit", "-no_init", script], env=environment, check=True, stdout=subprocess.DEVNULL)
         svg = os.path.join(work, "cells.svg")
         draw(dump, svg)
-        subprocess.run(["convert", svg, "-resize", "800x", "-colors", "16", output], check=True)
+        subprocess.run(["convert", svg, "-resize", "800x", "-colors", "32", output], check=True)
 
 
 if __name__ == "__main__":

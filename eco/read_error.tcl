@@ -599,9 +599,38 @@ proc hold_slack {pin} {
 
 set hold_margin 20.0
 set delay_cells {}
+set slew_limit 250.0
 for {set round 0} {$round < 4} {incr round} {
   set repaired 0
   global_route -start_incremental
+
+  # A weak cell of the patch that drives a long new net gets a buffer at
+  # its output, below the flow's 270 ps slew limit.
+  foreach net [$block getNets] {
+    if {![string match eco_* [$net getName]]} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+    if {$slew <= $slew_limit} continue
+    set index [llength $delay_cells]
+    lassign [location $driver] x y
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name eco_slew_$index \
+      -net_name eco_slew_net_$index -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    foreach inst [$block getInsts] {
+      if {[string match eco_slew_$index* [$inst getName]] && $inst ni $delay_cells} {
+        lappend delay_cells $inst
+        lappend added $inst
+      }
+    }
+    incr repaired
+    puts [format "eco slew: %s at %.1f ps takes a BUFx4_ASAP7_75t_R" [$net getName] $slew]
+  }
   foreach pin [new_endpoints] {
     if {[get_full_name $pin] in $eco_outputs} continue
     set slack [hold_slack $pin]
@@ -612,14 +641,14 @@ for {set round 0} {$round < 4} {incr round} {
     set cell [expr {$hold_margin - $slack > 15.0 ? "HB4xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
     set index [llength $delay_cells]
     lassign [location $iterm] x y
-    set buffer [insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name eco_hold_$index \
-      -net_name eco_hold_net_$index -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
-    set inst [$block findInst [get_full_name $buffer]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst eco_hold_$index]
+    insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name eco_hold_$index \
+      -net_name eco_hold_net_$index -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    foreach inst [$block getInsts] {
+      if {[string match eco_hold_$index* [$inst getName]] && $inst ni $delay_cells} {
+        lappend delay_cells $inst
+        lappend added $inst
+      }
     }
-    lappend delay_cells $inst
-    lappend added $inst
     incr repaired
     puts [format "eco hold: %s at %.1f ps takes %s" [get_full_name $pin] $slack $cell]
   }
@@ -633,7 +662,7 @@ for {set round 0} {$round < 4} {incr round} {
 report_new_endpoints global_route_hold
 report_worst_slack -max
 report_worst_slack -min
-puts "eco: [llength $delay_cells] delay cells"
+puts "eco: [llength $delay_cells] delay and slew buffers"
 report_step hold
 
 # Only the nets without wires are routed: the changed nets lost theirs
