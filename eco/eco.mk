@@ -84,8 +84,9 @@ eco-handoff:
 	$(MAKE) --no-print-directory -j3 handoff RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(BUILD)/handoff_eco \
 	  CLOCK_TREE_LOGS=$(ECO_OWN_CHECKS) HANDOFF_JOBS=3
 
-# the committed views of the ECO, which sign-off compares with a fresh build
+# The ECO's committed models, which sign-off compares with a fresh build;
+# its LEF is compared with release 1.2's, which it must equal.
 eco-update-views:
 	mkdir -p views/eco
-	cp $(BUILD)/handoff_eco/gumiho_ann.lef $(BUILD)/handoff_eco/gumiho_ann_slow.lib $(BUILD)/handoff_eco/gumiho_ann_typical.lib \
+	cp $(BUILD)/handoff_eco/gumiho_ann_slow.lib $(BUILD)/handoff_eco/gumiho_ann_typical.lib \
 	  $(BUILD)/handoff_eco/gumiho_ann_fast.lib views/eco/
