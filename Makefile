@@ -250,7 +250,7 @@ ci-early: ci-place
 	$(SIGNOFF_RUN) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff_ci_early
 
 # release 1.3's patched copy: its model and cases, then its bench
-ci-eco: eco-tree
+ci-eco: eco-model
 	signoff run signoff/gumiho_ann_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_ci_eco
 
 include flow/own_checks.mk

@@ -51,6 +51,13 @@ files = ["build/eco/tree/tb/gumiho_ann_tb_pkg.sv", "build/eco/tree/tb/gumiho_ann
 timescale = "1ns/1ps"
 plusargs = ["+test=readback", "+test=search_readback", "+test=reset_readback"]
 
+# read error bit under stalls, bad last and every beat, each response and each reset
+[[extra_bench]]
+top = "gumiho_ann_read_error_tb"
+files = ["build/eco/tree/tb/gumiho_ann_tb_pkg.sv", "build/eco/tree/tb/gumiho_ann_tb_fabric.sv", "build/eco/tree/tb/gumiho_ann_tb_query_source.sv", "build/eco/tree/tb/gumiho_ann_tb_result_sink.sv", "build/eco/tree/tests/gumiho_ann_read_error_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stall", "+test=last_beat", "+test=every_beat", "+test=responses", "+test=core_reset +seed=5", "+test=cfg_reset +seed=6", "+test=stress +seed=7", "+test=stress +seed=8"]
+
 # result bits that the interface fixes in release 1.3
 [[allow]]
 what = "constant_output"
