@@ -768,7 +768,10 @@ during a search.
        while a result is pending or being sent, so every slot, a bad one's
        included, already waits; the patch adds the register and the
        assertion that no bad slot passes during a packet.
-     - E1_RUNS
+     - the ECO's bench: ``test=stall``, ``test=last_beat``,
+       ``test=every_beat`` and ``test=responses`` of
+       ``tests/gumiho_ann_read_error_tb.sv``, the main ``test=errors``, and
+       the sink's hold check in every run
    * - E2
      - minor
      - A flag carried through the result and skid registers would give the
@@ -805,7 +808,8 @@ during a search.
        beat beside a stall or a reset.
      - ``eco/model.patch``, ``eco/bench.patch`` and ``eco/cases.patch`` give
        the model, bench and cases the new format and the E1 cases.
-     - E6_RUNS
+     - ``make eco-model``; ``signoff run signoff/gumiho_ann_eco.toml --only
+       lock,design,bench``, 16 of 16 at ab50343
    * - E7
      - minor
      - The interface said an OKAY beat's slot is inserted, while the k-best

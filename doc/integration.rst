@@ -347,6 +347,20 @@ assumes that the first beat of a burst returns 8 cycles after its address.
 Each further cycle of latency costs about one cycle per query, so the bound
 holds up to about 24 cycles.
 
+Result entries
+--------------
+
+Release 1.3 gives each result entry the query's read error in bit 62, so an
+entry is {valid, read error, 6 zero bits, ID[23:0], distance[31:0]} from bit
+63 down, and bits 62 and 126 of every beat carry it. It is 1 in every entry
+of a query's packet, filled or not, when at least one descriptor beat of that
+query returned ``RRESP`` other than OKAY, and holds from the first beat to the
+last handshake, so the matcher can judge each packet alone. In release 1.2
+both bits are 0. ``STATUS.READ_ERR`` is unchanged and independent of the bit.
+Release 1.3 is an ECO on release 1.2's layout: the outline, the pins and
+their order, the LEF and the clock tree are release 1.2's, and only the
+timing models (``views/eco``) and the netlist change.
+
 Power
 -----
 
@@ -437,6 +451,10 @@ each chain is clocked by one clock only, so none needs a lockup latch.
 The eight ``core_clk`` chains hold equal shares of the 11,343 ``core_clk``
 flops of release 1.2's RTL in strips from west to east, so their lengths
 follow from the RTL, while the flops on each chain follow the placement.
+Release 1.3's ECO adds the read error register to chain 7, and chains 7 to
+1 each pass one flop to their western neighbour, so every ``core_clk`` chain
+then has 1,418 flops, chain 0's data at ``scan_out[0]`` is as shifted in, and
+the ``core_clk`` flops number 11,344.
 The test patterns are made from the hand-off netlist.
 
 The chip's test controller drives ``scan_mode`` and ``scan_en`` to 1 in

@@ -359,6 +359,87 @@ it: scan mode, a reset that cuts a LOAD_DATA_HIGH read or a load write
 (the locked ``test=core_reset`` cuts those), and the power saved, which
 the ports do not show.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3's bench is a patched copy of the locked one, which stays
+unchanged in ``tb/`` and still judges release 1.2. ``make eco-tree`` writes
+the copy under ``build/eco/tree`` with ``eco/bench.patch``, beside the model
+of ``eco/model.patch`` and the cases of ``eco/cases.patch``, and
+``signoff/gumiho_ann_eco.toml`` judges it. The model sets the read error bit
+in every entry of a query that read a beat other than OKAY, and a case's
+``rresp_error`` line now gives the response (1 EXOKAY, 2 SLVERR, 3 DECERR).
+``make eco-cases-patch`` writes the cases patch from the patched
+``make_cases.py``, which changes ``mixed.txt`` and ``rresp.txt`` and adds
+``read_error.txt``, and ``make eco-model`` runs the patched self-test and
+fails when the cases differ from the patch.
+
+The main bench keeps its twelve runs. Each expected result is checked
+against its case's bad beats when the case is read, the sink still checks
+that TDATA and TLAST hold under every stall, and the errors run adds a
+packet stalled while the next query reads bad beats and a core reset in a
+flagged packet, since only the main bench counts for mutants at a release.
+The extra bench ``tests/gumiho_ann_read_error_tb.sv`` (created by the patch)
+takes its queries by role from the ``read_error`` case, and each of its runs
+fails if no result beat ever waited for TREADY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``test=stall``
+     - a clean packet stalled after beats 0 to 2 for 150 cycles while the
+       next query's first beat returns SLVERR; a clean query after an every-bad
+       one, a flagged packet before a clean query, and stalls after 0, 1, 6
+       and 7 beats
+   * - ``test=last_beat``
+     - the last descriptor beat bad and held at the fabric for 300 cycles,
+       with no result beat allowed before it; with random gaps and latency,
+       and in a stall
+   * - ``test=every_beat``
+     - every beat bad, in a row, among clean queries and beside a
+       ``BUDGET`` 0 query
+   * - ``test=responses``
+     - SLVERR, DECERR and EXOKAY each alone; ``STATUS.READ_ERR`` still set
+       after a clean packet, and cleared by a write of 1 during a search
+       whose packet still carries the bit
+   * - ``test=core_reset +seed=5``
+     - core resets in a flagged packet after 0 to 7 beats and in a search
+       after a bad beat, then a clean query that must carry 0
+   * - ``test=cfg_reset +seed=6``
+     - ``cfg_clk`` resets during a search with a bad beat and in stalled
+       packets, flagged and clean
+   * - ``test=stress +seed=7``, ``+seed=8``
+     - three passes in shuffled order with query, AR and R gaps, latency 1
+       to 48 and random sink stalls
+
+``signoff run signoff/gumiho_ann_eco.toml --only lock,design,bench`` passes
+at ab50343, 16 of 16 items. Before the patches, the locked bench on the
+patched RTL failed only ``test=errors`` (query 0, beat 0: expected
+``80000aeb...``, seen ``c0000aeb...``). Coverage is 99.9% of lines (922 of 923)
+and 99.2% of branches (380 of 383). The default mutant draw catches 29 of 30
+and 20 of 20 control mutants, with three proved equivalent. The survivor
+is mutant 30 of release 1.2, the register bridge's ``access_valid`` reset
+term. That draw holds no mutant in the new logic, so two more were drawn
+for review (``--only mutants --seed 2`` and ``--seed 3``). Seed 2 passes
+with three survivors. Seed 3 misses the bar at 22 of 30 with ten survivors,
+none in the new logic, and release 1.2's configuration gives the same ten
+at that seed; its one mutant of the new logic (``slot_error`` stuck at 1)
+is caught. The seed-3 survivors are listed here and were not chased.
+
+Each of these one-line faults in a copy of the patched RTL was caught: the
+flag not cleared on the last beat (the main errors, stress and reset runs
+and all eight extra runs fail), a bad slot let through during a stall (the
+RTL assertion fires; without it the stall run reports TDATA changed while
+the beat waited), bit 62 of the low entry stuck at 0, the flag without its
+reset, and the flag set by every slot. A clear one cycle late is not
+caught, because no slot reaches the list input within 15 cycles of a last
+handshake (design review E8), so the ports cannot show it. Not covered by
+a bench run: a query that meets only count-0 buckets (the model's
+self-test has one), and bits 62 and 126 while TVALID is low, which the
+interface leaves free. The bench runs in CI through ``make ci-eco``.
+
 Clock slew
 ----------
 
