@@ -215,7 +215,8 @@ signoff:
 	$(MAKE) -C $(CLEAN_TREE) -k eco-checks NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) eco-handoff RESULTS=$(CLEAN_RESULTS) ECO_RESULTS=$(CLEAN_ECO_RESULTS) ECO_OWN_CHECKS=$(CLEAN_TREE)/build/own_checks_eco || status=1; \
 	signoff run signoff/gumiho_ann_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff_eco \
-	  -D results=$(patsubst $(PROJECT)/%,%,$(CLEAN_RESULTS)) -D eco=$(patsubst $(PROJECT)/%,%,$(CLEAN_ECO_RESULTS)) || status=1; \
+	  -D results=$(patsubst $(PROJECT)/%,%,$(CLEAN_RESULTS)) -D eco=$(patsubst $(PROJECT)/%,%,$(CLEAN_ECO_RESULTS)) \
+	  -D ecolog=$(patsubst $(PROJECT)/%,%,$(CLEAN_TREE))/build/flow/logs/asap7/gumiho_ann/lanes4_eco/5_5_read_error.log || status=1; \
 	exit $$status
 
 # trial synthesis at three lane counts; make -j3 runs them side by side
