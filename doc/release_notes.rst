@@ -1,6 +1,95 @@
 Gumiho-ANN release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 puts the query's read error into every entry of its result
+packet: bit 62 of an entry, so bits 62 and 126 of every beat, is 1 when at
+least one descriptor beat of that query returned ``RRESP`` other than OKAY
+(interface document, section Read error). The chip's matcher judges each
+packet alone and could not tell from the sticky ``STATUS.READ_ERR`` which
+result rests on a scan that lost descriptors. Release 1.2 is placed in the
+chip, so the change is a functional ECO on its routed database with its
+outline, pins, LEF, placement and clock tree kept.
+
+- ``eco/rtl.patch`` adds the read error register to the result stream and
+  the bad-slot signal at the k-best list input; the register drives bits 62
+  and 126 directly. Release 1.2 already holds every slot of a query at the
+  leaf fetch while the previous packet is pending or being sent, so no
+  other logic changes. ``eco/model.patch``, ``eco/bench.patch`` and
+  ``eco/cases.patch`` give the model, the bench and the cases the new
+  format and the stall, last-beat, every-beat, response and reset cases.
+- The ECO stage (``make eco-layout``) copies the register's cone from the
+  patched RTL's netlist into release 1.2's final database, stitches the
+  register into chain 7 and keeps every ``core_clk`` chain at 1,418 flops,
+  repairs slew and hold on the new nets only, routes the changed nets and
+  writes the layout and its views (doc/flow.rst, section Release 1.3
+  functional ECO).
+- ``signoff/gumiho_ann_eco.toml`` signs it off with the same limits, a
+  ``[frozen]`` table from release 1.2's final database, and the targets of
+  no existing cell moved and at most 50 cells added.
+
+The ECO was run on a copy of run 20's final database and its sign-off
+extraction, at commit e671ed7 (runs/21_eco.rst). Its sign-off in the ECO's
+own configuration ended SIGNOFF PASS with 30 checks passed, and the release
+run at b828be5, ``signoff run signoff/gumiho_ann_eco.toml --release`` on that
+layout, ended SIGNOFF PASS with 32 checks passed and every planted fault
+caught (12 of 12). The models of that layout are committed in ``views/eco``
+(commit e453d86), and its LEF is byte-equal to release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Release 1.2
+     - Release 1.3
+   * - cells added, removed and moved by the ECO
+     - at most 50 added, none moved
+     - 
+     - 19 added, 6 removed (two tie cells, four hold cells), 0 moved
+   * - new endpoints at placement and global route
+     - +120 ps and +35 ps setup, 0 ps hold
+     - 
+     - +219.3 and +216.1 ps, hold +20.2 ps
+   * - sign-off setup and hold slack, both modes, every corner
+     - 0 ps
+     - +60.7 ps and +15.1 ps
+     - +60.7 ps and +14.5 ps
+   * - ``core_clk`` insertion and skew, slow corner
+     - 350 ps and 80 ps
+     - 268.1 to 325.5 ps, 57.4 ps
+     - 268.4 to 325.5 ps, 57.1 ps
+   * - ``core_clk`` insertion and skew, fast corner
+     - 350 ps and 80 ps
+     - 173.2 to 206.3 ps, 33.1 ps
+     - 206.3 ps at most, 32.9 ps
+   * - clock slew at every tree pin, slow corner
+     - 70 ps
+     - 68.2 ps
+     - 68.2 ps
+   * - ``core_clk`` chains
+     - equal within one flop
+     - 1,417 and 7 of 1,418
+     - 8 of 1,418
+   * - power at the workload, typical corner
+     - 55 mW (44.5 mW budget)
+     - 49.27 mW
+     - 49.28 mW
+   * - hand-off models against the layout's timing
+     - 1% or 2 ps
+     - within 1.70 ps; insertion within 0.7 ps
+     - within 1.84 ps; insertion within 0.7 ps
+   * - LEF
+     - release 1.2's
+     - 
+     - byte-equal
+
+Release 1.3 is not signed off, because correlation (25.1% of nets, 44.5% of
+endpoints) and the lane register spread (every lane where release 1.2 has
+it) still fail on its layout. Both stand in ``signoff/pending``.
+
 Release 1.2
 -----------
 
@@ -119,7 +208,9 @@ lane's channel on every lane (lane 0 at x 14.6 to 81.4 um against 58.6 to
 Release 1.0 and 1.1 stay buildable from their commits: release 1.0 from
 b61d6ba (run 13) and release 1.1 from 5642007 (run 17), with release 1.1's
 views at 8699004. Release 1.2 builds from commit 603bed2, with its views at
-b67b4b1.
+b67b4b1. Release 1.2's layout is also the first half of every later ``make
+signoff``, whose flow inputs for it are unchanged. Release 1.3 builds from commit b828be5 or later, whose ``make signoff``
+builds release 1.2 and then the ECO.
 
 Release 1.1
 -----------

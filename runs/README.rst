@@ -395,3 +395,12 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 0
      - 13,301 cells without the SRAMs
+   * - `21_eco <21_eco.rst>`_ (development)
+     - e671ed7, the ECO stage on run 20's layout (4 threads; release 1.3)
+     - ECO to GDS, full sign-off of ``gumiho_ann_eco`` SIGNOFF PASS, 30 passed; release run at b828be5 SIGNOFF PASS, 32 passed
+     - +60.7 (sign-off, func SS)
+     - 0.0
+     - +14.5 (sign-off, FF)
+     - 0
+     - 0
+     - 13,302 cells without the SRAMs (19 added, 6 removed)

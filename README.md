@@ -6,17 +6,58 @@ on an AXI4-Stream port, walks a two-level 16-way tree held in twelve
 `fakeram_256x64` centroid banks, reads the chosen leaf buckets from the chip's
 descriptor memory over a 512-bit AXI4 read port, and returns the 16 nearest
 descriptors with their FP32 squared distances. Four distance lanes do the
-arithmetic, exactly, at 850 MHz. The block is one flat ASAP7 layout built with
-OpenROAD-flow-scripts and the project's own Tcl hooks.
+arithmetic, exactly, at 850 MHz. From release 1.3 each result entry also
+carries a read error bit, set when a descriptor read of that query failed.
+The block is one flat ASAP7 layout built with OpenROAD-flow-scripts and the
+project's own Tcl hooks.
 
-![clock nets of the routed block](runs/20_signoff.png)
+![cells of the routed block, with the ECO's cells marked](runs/21_eco.png)
 
-The picture shows the clock nets of the routed block of run 20, release
-1.2: the trunk rises from the clock pin at mid-south to the tree between
-the four centroid bank columns, with the bucket table in the north-east
-corner.
+The picture shows the cells of release 1.3's layout (grey) around the
+twelve centroid bank columns and the bucket table in the north-east
+corner. The 19 cells that its ECO added to release 1.2's routed layout are
+marked in red: the read error register near the result pins on the east
+edge, its cone beside the lanes' distance registers, a buffer, and three delay
+cells on scan inputs.
 
 ## Status
+
+Release 1.3 adds the read error bit (bits 62 and 126 of every result beat)
+as a functional ECO on release 1.2's routed database, with release 1.2's
+outline, pins, LEF, placement and clock tree kept. The RTL, model, bench
+and cases of release 1.2 stay as committed, and `eco/` holds the patches
+that `make eco-tree` applies to a copy, the script that copies the new
+register's cone from the patched RTL's netlist (`eco/cone.py`) and the ECO
+stage (`eco/read_error.tcl`). The ECO adds 19 cells and removes 6 (two tie
+cells and four hold cells left unloaded when the chains were rebalanced),
+moves no cell, and keeps every `core_clk` chain at 1,418 flops. Its own
+sign-off configuration, `signoff/gumiho_ann_eco.toml`, ended SIGNOFF PASS
+with 30 checks passed on the ECO of run 20's layout (runs/21_eco.rst), with
+`frozen` passing and its models committed in `views/eco`.
+Correlation and the lane register spread still fail on it, as on release
+1.2, so release 1.3 is not signed off. The table gives the ECO's figures
+on run 20's layout (release 1.3) unless another run is named.
+
+| Target (specification) | Limit | Figure, with its run | State |
+|---|---|---|---|
+| result entry with the read error bit | as the interface document | patched bench 16 of 16, with the stall, last-beat, every-beat, response and reset runs (`signoff/gumiho_ann_eco.toml`) | met |
+| ECO: existing cells moved, cells added | 0 and at most 50 | 0 moved, 19 added, 6 removed, 147 nets rerouted by sign-off's count (`frozen` 7 of 7) | met |
+| ECO's LEF | equal to release 1.2's | byte-equal (`rebuilt` against `views/gumiho_ann.lef`) | met |
+| new endpoints, placement and global route | +120 ps and +35 ps setup, 0 hold | setup +219.3 and +216.1 ps, hold +20.2 ps after the hold step (`eco/new_endpoints.py`) | met |
+| setup and hold, routed and extracted | 0 ps | sign-off +60.7 ps setup, +14.5 ps hold, both modes | met |
+| insertion delay and skew | 350 ps and 80 ps | 268.4 to 325.5 ps and 57.1 ps at SS, 206.3 ps and 32.9 ps at FF | met |
+| clock slew at every tree pin | 70 ps at every corner and mode | 68.2 ps at SS | met |
+| scan chains flushed | every chain | 9 of 9, each `core_clk` chain 1,418 flops | met |
+| four-state reset simulation | no unknown control output | pass on the reference and the final netlist | met |
+| equivalence and RTL to final netlist | proved | `equiv` 6 of 6, `rtl` 7 of 7 | met |
+| power at the workload | at most 55 mW at TT; budget 44.5 mW | 49.28 mW | met against 55 mW; 4.78 mW over the budget |
+| SLVT share | at most 32% | 0.18% | met |
+| utilization at the floorplan | 53% within 1 point | release 1.2's floorplan, 53.12%; the ECO adds 1.0 um2 of cells (0.003 points) | met |
+| lane register spread | each lane within its channel and 8 um | lane 0 at x 14.6 to 81.4 um against 58.6 to 78.6 um, every lane over, as release 1.2 | open after the recorded attempts |
+| correlation | 95% within 10% wire, 15 ps slack | 25.1% of nets, 44.5% of endpoints | open after the recorded attempts |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, on the ECO of run 20's layout; release run at b828be5 on it SIGNOFF PASS, 32 passed, faults 12 of 12 | met |
+
+### Release 1.2
 
 Release 1.2 is the layout of run 20, `make signoff SIGNOFF_RECORD=--record
 NUM_CORES=6` at commit 603bed2 (runs/20_signoff.rst). Its RTL, frozen at
@@ -102,7 +143,8 @@ SIGNOFF_RECORD=--record NUM_CORES=12` at commit b61d6ba from an empty build
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog, one module a file, top `gumiho_ann` |
+| `rtl/` | SystemVerilog, one module a file, top `gumiho_ann` (release 1.2) |
+| `eco/` | release 1.3: patches of the RTL, model, bench and cases, the ECO's scripts and make targets |
 | `tb/` | self-checking testbench, twelve runs |
 | `model/` | Python reference model and the case generator |
 | `tests/cases/` | generated test cases (`model/make_cases.py`) |
@@ -112,6 +154,7 @@ SIGNOFF_RECORD=--record NUM_CORES=12` at commit b61d6ba from an empty build
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration and flow notes, verification, design review, release notes |
 | `runs/` | run records and the table of runs |
+| `views/` | committed LEF and timing models of release 1.2, and of release 1.3 in `views/eco` |
 
 ## Tools
 
@@ -129,7 +172,10 @@ The test command, which `.ci/run` calls, is
 It runs the model's self-test, checks that the generator reproduces the
 committed cases, runs `signoff` on the lock, design, bench, coverage and
 mutants, takes the flow through global placement, checks the floorplan and
-scan targets, and runs `signoff --early` on the placed database.
+scan targets, and runs `signoff --early` on the placed database. For
+release 1.3 it writes the patched copy, runs its model's self-test and
+cases (`make eco-model`), and runs `signoff run signoff/gumiho_ann_eco.toml
+--only lock,design,bench`.
 
 The sign-off command is
 
@@ -142,7 +188,11 @@ runs on one thread, which adds about 45 minutes; run 19, from an empty build on 
 redoing only the stages whose inputs' content changed (remove
 `build/signoff_tree` to build everything again), checks the bump sources against the
 final power grid, runs the project's own checks, builds the hand-off views,
-and runs `signoff run signoff/gumiho_ann.toml` in both modes. It needs about 21 GB of
+and runs `signoff run signoff/gumiho_ann.toml` in both modes. It then runs
+release 1.3's ECO on the final database and sign-off's extraction of it
+(`make eco-layout`), the own checks and views on the ECO's layout
+(`make eco-checks`, `make eco-handoff`), and `signoff run
+signoff/gumiho_ann_eco.toml`. It needs about 21 GB of
 memory in the ECO stage's detailed route (20.7 GB in run 13). `make signoff SIGNOFF_RECORD=--record` also
 writes the run's figures to `runs/signoff.csv`.
 
