@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M6-$::env(MAX_ROUTING_LAYER)
 
-# sign-off's extraction of the frozen layout for every net that the ECO leaves alone
+# sign-off's extraction of the frozen layout, for its figures before the edits
 read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
 source $::env(ECO_PATCH)
