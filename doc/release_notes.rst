@@ -60,7 +60,7 @@ caught (12 of 12). The models of that layout are committed in ``views/eco``
    * - ``core_clk`` insertion and skew, slow corner
      - 350 ps and 80 ps
      - 268.1 to 325.5 ps, 57.4 ps
-     - 268.4 to 325.5 ps, 57.1 ps
+     - 268.3 to 325.5 ps, 57.2 ps
    * - ``core_clk`` insertion and skew, fast corner
      - 350 ps and 80 ps
      - 173.2 to 206.3 ps, 33.1 ps

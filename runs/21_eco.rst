@@ -77,7 +77,7 @@ Sign-off counts 18 cells added and 146 nets rerouted before the slew step
 and 19 and 147 after it; the router moved wires of neighbours of the 59
 changed nets. Own checks: ``eco/new_endpoints.py`` pass, scan flush 9 of 9
 (each ``core_clk`` chain 1,418 flops), both reset simulations pass, clock
-tree 268.4 to 325.5 ps and 57.1 ps skew at SS, 206.3 ps and 32.9 ps at FF,
+tree 268.3 to 325.5 ps and 57.2 ps skew at SS, 206.3 ps and 32.9 ps at FF,
 clock slew 68.2 ps at SS at worst, SLVT 0.18%, utilization 53.12% on release
 1.2's floorplan, correlation 25.1% of nets and 44.5% of endpoints (fail),
 and the floorplan check on the routed database before fill fails only the

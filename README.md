@@ -45,7 +45,7 @@ on run 20's layout (release 1.3) unless another run is named.
 | ECO's LEF | equal to release 1.2's | byte-equal (`rebuilt` against `views/gumiho_ann.lef`) | met |
 | new endpoints, placement and global route | +120 ps and +35 ps setup, 0 hold | setup +219.3 and +216.1 ps, hold +20.2 ps after the hold step (`eco/new_endpoints.py`) | met |
 | setup and hold, routed and extracted | 0 ps | sign-off +60.7 ps setup, +14.5 ps hold, both modes | met |
-| insertion delay and skew | 350 ps and 80 ps | 268.4 to 325.5 ps and 57.1 ps at SS, 206.3 ps and 32.9 ps at FF | met |
+| insertion delay and skew | 350 ps and 80 ps | 268.3 to 325.5 ps and 57.2 ps at SS, 206.3 ps and 32.9 ps at FF | met |
 | clock slew at every tree pin | 70 ps at every corner and mode | 68.2 ps at SS | met |
 | scan chains flushed | every chain | 9 of 9, each `core_clk` chain 1,418 flops | met |
 | four-state reset simulation | no unknown control output | pass on the reference and the final netlist | met |
