@@ -36,7 +36,12 @@ own configuration ended SIGNOFF PASS with 30 checks passed, and the release
 run at b828be5, ``signoff run signoff/gumiho_ann_eco.toml --release`` on that
 layout, ended SIGNOFF PASS with 32 checks passed and every planted fault
 caught (12 of 12). The models of that layout are committed in ``views/eco``
-(commit e453d86), and its LEF is byte-equal to release 1.2's.
+(commit e453d86), and its LEF is byte-equal to release 1.2's. Run 21, ``make
+signoff SIGNOFF_RECORD=--record NUM_CORES=6`` from an empty build folder
+(release 1.2's stages started at e1ba595, the command at 883c66e), built
+release 1.2 and then the ECO, and ended SIGNOFF PASS for both
+configurations (29 and 30 checks passed, ``rebuilt`` passing in each) with
+the same ECO layout.
 
 .. list-table::
    :header-rows: 1

@@ -98,6 +98,41 @@ flops and the routed database has hold cells on the scan paths. It now
 follows ``HB`` cells too. On the placed database, which has none, nothing
 changes.
 
+Run 21
+------
+
+``make signoff SIGNOFF_RECORD=--record NUM_CORES=6`` in a clone beside the
+lock, from an empty build folder. The release 1.2 stages were started at
+e1ba595 as the command's first steps (archive HEAD into
+``build/signoff_tree`` and ``make final``), which took 3 hours 8 minutes,
+and the command itself was then run at 883c66e. The flow inputs of release
+1.2 are the same at both commits, so its content keys kept every stage.
+The command then ran release 1.2's checks and sign-off, the ECO, the ECO's
+checks and views, and the ECO's sign-off, in 2 hours 7 minutes:
+
+========================================  ==========================================
+step                                      result
+========================================  ==========================================
+release 1.2, ``signoff/gumiho_ann.toml``   SIGNOFF PASS, 29 passed, ``rebuilt`` 4 of 4;
+                                          setup +60.7 ps, hold +15.1 ps, 49.27 mW
+ECO stage                                 the same cells, chains and delay cells as on
+                                          run 20's layout; detailed route 446, 17, 10,
+                                          0 violations; 22 minutes
+ECO, ``signoff/gumiho_ann_eco.toml``       SIGNOFF PASS, 30 passed, ``frozen`` 7 of 7,
+                                          ``rebuilt`` 4 of 4 against the committed
+                                          views; setup +60.7 ps, hold +14.5 ps
+own checks on the ECO                     as above; stage margins of release 1.2
+                                          +125.2, +119.4, +57.7, +38.6 ps; the
+                                          floorplan check fails the lane spread,
+                                          correlation fails (25.1%, 44.5%)
+========================================  ==========================================
+
+The ECO's final netlist and extraction are those of the development run
+(the SPEF differs only in its date line), so its models equal the committed
+ones and ``runs/signoff.csv`` came out unchanged. The command exits 2,
+because the floorplan check and the correlation check fail, as for release
+1.2.
+
 Not run or not checked: the ECO on a layout other than run 20's, and a mutant
 draw with a mutant in the new logic at the default seed (seeds 2 and 3 were
 drawn for review, doc/verification.rst).

@@ -404,3 +404,12 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 0
      - 13,302 cells without the SRAMs (19 added, 6 removed)
+   * - `21_eco <21_eco.rst>`_ (run 21)
+     - e1ba595 for the release 1.2 stages from an empty build, then make signoff at 883c66e (6 threads)
+     - GDS of release 1.2 and of the ECO; ``gumiho_ann`` SIGNOFF PASS, 29 passed; ``gumiho_ann_eco`` SIGNOFF PASS, 30 passed, rebuilt 4 of 4, frozen 7 of 7
+     - +60.7 (sign-off, func SS)
+     - 0.0
+     - +14.5 (sign-off, FF)
+     - 0
+     - 0
+     - 13,302 cells without the SRAMs (19 added, 6 removed)

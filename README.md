@@ -32,8 +32,12 @@ stage (`eco/read_error.tcl`). The ECO adds 19 cells and removes 6 (two tie
 cells and four hold cells left unloaded when the chains were rebalanced),
 moves no cell, and keeps every `core_clk` chain at 1,418 flops. Its own
 sign-off configuration, `signoff/gumiho_ann_eco.toml`, ended SIGNOFF PASS
-with 30 checks passed on the ECO of run 20's layout (runs/21_eco.rst), with
-`frozen` passing and its models committed in `views/eco`.
+with 30 checks passed on the ECO of run 20's layout (runs/21_eco.rst, commit e671ed7), with
+`frozen` passing and its models committed in `views/eco`. Run 21, `make
+signoff SIGNOFF_RECORD=--record NUM_CORES=6` from an empty build (release
+1.2's stages started at e1ba595, the command at 883c66e), built release 1.2
+and then the ECO, and ended SIGNOFF PASS in both configurations, 29 and 30
+checks passed with `rebuilt` passing in each, and gave the same ECO layout.
 Correlation and the lane register spread still fail on it, as on release
 1.2, so release 1.3 is not signed off. The table gives the ECO's figures
 on run 20's layout (release 1.3) unless another run is named.
