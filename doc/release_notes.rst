@@ -41,7 +41,9 @@ signoff SIGNOFF_RECORD=--record NUM_CORES=6`` from an empty build folder
 (release 1.2's stages started at e1ba595, the command at 883c66e), built
 release 1.2 and then the ECO, and ended SIGNOFF PASS for both
 configurations (29 and 30 checks passed, ``rebuilt`` passing in each) with
-the same ECO layout.
+the same ECO layout. The ECO's release run on run 21's layout, at
+889d6ea, ended SIGNOFF PASS with 32 checks passed and 12 of 12 faults
+caught.
 
 .. list-table::
    :header-rows: 1

@@ -133,6 +133,10 @@ ones and ``runs/signoff.csv`` came out unchanged. The command exits 2,
 because the floorplan check and the correlation check fail, as for release
 1.2.
 
+The release run on run 21's layout, ``signoff run signoff/gumiho_ann_eco.toml
+--release -j 8`` at 889d6ea in the same clone, ended SIGNOFF PASS with 32
+checks passed, faults 12 of 12 and ``record`` 18 of 18.
+
 Not run or not checked: the ECO on a layout other than run 20's, and a mutant
 draw with a mutant in the new logic at the default seed (seeds 2 and 3 were
 drawn for review, doc/verification.rst).

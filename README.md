@@ -38,6 +38,8 @@ signoff SIGNOFF_RECORD=--record NUM_CORES=6` from an empty build (release
 1.2's stages started at e1ba595, the command at 883c66e), built release 1.2
 and then the ECO, and ended SIGNOFF PASS in both configurations, 29 and 30
 checks passed with `rebuilt` passing in each, and gave the same ECO layout.
+The ECO's release run on run 21's layout at 889d6ea ended SIGNOFF PASS with
+32 checks passed and 12 of 12 faults caught.
 Correlation and the lane register spread still fail on it, as on release
 1.2, so release 1.3 is not signed off. The table gives the ECO's figures
 on run 20's layout (release 1.3) unless another run is named.
