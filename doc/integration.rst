@@ -237,18 +237,22 @@ released on the second edge of its own clock after it rises.
 At power-up, ``cfg_rst_n`` must be low before ``core_rst_n`` is released.
 Until the ``cfg_clk`` side has been reset, its request level is unknown, and
 the core could perform a random register access. Both clocks must run while
-the resets are low, since their minimum lengths are counted in cycles.
+the resets are low, since their minimum lengths are counted in cycles. At
+other times either clock may stop, and the block continues when it runs
+again.
 
 The stream and AXI partners are reset together with the core, as AXI
 requires. A burst in progress is not completed, and the fabric must return
 nothing for it after the reset.
 
 A core reset sets the registers to their reset values (ENABLE 0, BUDGET 512,
-DESC_BASE 0) and keeps the table contents. Software enables queries again
-after it. A table load that meets a core reset is repeated from its first
-word, because a repeated load access can store its data in word 0. After a
-``cfg_clk`` reset during a table load, software writes LOAD_SELECT again and
-repeats the interrupted word.
+DESC_BASE 0) and keeps the table contents. An access pending at a core reset
+is performed after it (interface document, section Resets), so a pending
+write of CTRL can enable queries, with BUDGET 512 and DESC_BASE 0, before
+software writes them again. A table load that meets a core reset is repeated
+from its first word, because a repeated load access can store its data in
+word 0. After a ``cfg_clk`` reset during a table load, software writes
+LOAD_SELECT again and repeats the interrupted word.
 
 Register port
 -------------
@@ -269,7 +273,9 @@ The configuration bus drives the port as a four-phase handshake on
        after the one that samples the request. A table read-back (a read of
        LOAD_DATA_LOW) can take one cycle more.
    * - read data
-     - ``reg_rdata`` is valid in the cycle of ``reg_ack`` and 0 otherwise
+     - ``reg_rdata`` is valid in the cycle of ``reg_ack`` and 0 otherwise,
+       except that a ``cfg_clk`` reset clears it only at its first
+       ``cfg_clk`` edge
    * - release
      - ``reg_req`` falls after ``reg_ack``
    * - next access
@@ -345,7 +351,7 @@ During a bucket scan the block takes one beat every 2 ``core_clk`` cycles
 23.7 GB/s for each instance. The throughput bound of 1,176 cycles per query
 assumes that the first beat of a burst returns 8 cycles after its address.
 Each further cycle of latency costs about one cycle per query, so the bound
-holds up to about 24 cycles.
+holds up to about 20 cycles.
 
 Result entries
 --------------

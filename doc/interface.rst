@@ -106,7 +106,7 @@ output comes from one, gated as described under Resets.
      - 512
      - north
      - core
-     - one descriptor per beat
+     - one descriptor per beat, dimension ``d`` in bits ``8d + 7 : 8d``
    * - ``m_axi_rresp``
      - in
      - 2
@@ -249,7 +249,9 @@ A query is one packet of exactly 4 beats. Dimension ``d`` is in bits
 ``8(d mod 16)+7 : 8(d mod 16)`` of beat ``d/16``, and ``s_query_tlast`` is high
 on the fourth beat only.
 
-The block holds two queries: one is searched while the next is received.
+The query buffer has two halves: one holds the query being searched while
+the other receives the next. A half is free again once its query's search has
+ended, which can be before its result packet is sent.
 ``s_query_tready`` is high while a packet is being received, and while
 ``CTRL.ENABLE`` is 1 and a buffer half is free. So the first beat of a packet
 is accepted only while ``CTRL.ENABLE`` is 1. Once the first beat is accepted,
@@ -418,7 +420,11 @@ At the specified clock periods ``reg_ack`` rises at the third ``cfg_clk``
 edge after the edge that samples the request. The 4 extra ``core_clk``
 cycles of a table read-back usually end before the ``cfg_clk`` edge that
 samples the acknowledge, so the ``reg_ack`` of a read-back rises at the same
-edge as that of any other access, or one cycle later.
+edge as that of any other access, or one cycle later. After a ``cfg_clk``
+reset the first request is sampled at the fifth ``cfg_clk`` edge after
+``cfg_rst_n`` rises, at the earliest. An access pending while the core is in
+reset is acknowledged at the third or fourth ``cfg_clk`` edge after
+``core_rst_n`` rises.
 
 Registers
 ~~~~~~~~~
@@ -583,7 +589,7 @@ Requests that meet
    * - a ``cfg_clk`` reset alone during a search or a packet (release 1.3)
      - the read error bit and the packet are unchanged
    * - a write of 1 to ``STATUS.READ_ERR`` during a search with a bad beat
-     (release 1.3)
+       (release 1.3)
      - the status bit is cleared as usual; the packet's read error bit is not
        changed
 
@@ -604,9 +610,9 @@ side has been reset its request level is unknown and the core could perform
 a random register access. The same order applies when leaving scan mode
 (see Scan).
 
-A core reset empties both query buffers, drops a result packet in progress,
-ends any search, and sets every register to its reset value, INDEX and the
-held load halves included. It leaves the table contents as they are, except
+A core reset empties both query buffer halves, drops a result packet in
+progress, ends any search, and sets every register to its reset value, INDEX
+and the held load halves included. It leaves the table contents as they are, except
 that a load word being stored when the reset falls may be lost. The stream
 and AXI partners are reset with the core: a burst in progress is not
 completed, and the fabric must return nothing for it after the reset.
@@ -634,9 +640,10 @@ fifth after the synchronized reset releases).
 A ``cfg_clk`` reset alone abandons the access at the port: no ``reg_ack`` is
 given for it. The core completes an access that it has already taken, so an
 access cut off by a ``cfg_clk`` reset may or may not have been performed. A
-master that holds ``reg_req`` high through the reset starts a new access when
-the reset ends. After a ``cfg_clk`` reset during a table load, software must
-write LOAD_SELECT again and repeat the interrupted word before going on.
+master that holds ``reg_req`` high through the reset starts a new access after
+the reset (see Register port). After a ``cfg_clk`` reset during a table load,
+software must write LOAD_SELECT again and repeat the interrupted word before
+going on.
 
 A reset of either domain leaves the other domain's logic running. A query
 that is being searched when ``cfg_rst_n`` falls is completed.

@@ -844,9 +844,9 @@ enters at the chip's bumps, which are modelled as 16 um pads on a 50 um pitch
 for each rail (VDD and VSS). These pads, and not the strap ends, are the
 sources for the IR analysis. VDD pads are centred at (25 + 50i, 25 + 50j) um
 from the die's origin and VSS pads at (50 + 50i, 50 + 50j) um, which gives
-15 VDD pads and 12 VSS pads on the pinned die. The M9 straps run at a
-pitch of 10.8 um, half that of M8, so that every pad covers at least one
-strap of its rail, and each pad feeds its rail's M9 straps at points 4 um
+15 VDD pads and 12 VSS pads on the pinned die. The M8 and M9 straps both
+run at a pitch of 10.8 um, so that every pad covers at least one M9 strap of
+its rail, and each pad feeds its rail's M9 straps at points 4 um
 apart under it (``scripts/bump_sources.tcl``).
 
 Clock tree
