@@ -184,8 +184,11 @@ bump-sources:
 # stage whose inputs' content differs from the last build; remove
 # build/signoff_tree to rebuild everything.
 # It runs even when an own check fails, so that every failure is reported.
-# Release 1.3's ECO then runs on the final database and sign-off's
-# extraction of it, and is signed off in its own configuration.
+# Release 1.3's ECO then runs on the final database, and release 1.4's ECO
+# on release 1.3's final database. Each level is signed off in its own
+# configuration: release 1.2's checks and sign-off run beside the ECOs, and
+# release 1.3's beside release 1.4's ECO. Their output goes to logs in the
+# build folder and is printed at the end.
 # The hand-off views are built ahead of sign-off, which compares them with
 # the committed ones.
 CLEAN_TREE = $(BUILD)/signoff_tree
@@ -194,6 +197,11 @@ CLEAN_TREE = $(BUILD)/signoff_tree
 SIGNOFF_RECORD ?=
 CLEAN_RESULTS = $(CLEAN_TREE)/build/flow/results/asap7/gumiho_ann/lanes4
 CLEAN_ECO_RESULTS = $(CLEAN_TREE)/build/flow/results/asap7/gumiho_ann/lanes4_eco
+CLEAN_INDEX_RESULTS = $(CLEAN_TREE)/build/flow/results/asap7/gumiho_ann/lanes4_index
+CLEAN_LOGS = $(patsubst $(PROJECT)/%,%,$(CLEAN_TREE))/build/flow/logs/asap7/gumiho_ann
+BASE_VARS = -D results=$(patsubst $(PROJECT)/%,%,$(CLEAN_RESULTS))
+ECO_VARS = $(BASE_VARS) -D eco=$(patsubst $(PROJECT)/%,%,$(CLEAN_ECO_RESULTS))
+INDEX_VARS = $(ECO_VARS) -D index=$(patsubst $(PROJECT)/%,%,$(CLEAN_INDEX_RESULTS))
 signoff:
 	git diff --quiet HEAD -- rtl tb tests model constraints signoff design.json eco || { echo "signoff: the working tree differs from HEAD"; exit 1; }
 	mkdir -p $(CLEAN_TREE)
@@ -203,20 +211,34 @@ signoff:
 	BUMP_DB=$(CLEAN_RESULTS)/6_final.odb BUMP_OUTPUT=$(BUILD)/bumps_final.toml BUMP_SOURCE="the floorplan stage" \
 	  openroad -exit -no_init -threads 1 scripts/bump_sources.tcl
 	cmp $(BUILD)/bumps_final.toml $(BUMP_SOURCES) || { echo "signoff: $(BUMP_SOURCES) does not match the final power grid; run make bump-sources"; exit 1; }
+	$(MAKE) eco-tree eco-index-tree
 	status=0; \
-	$(MAKE) -C $(CLEAN_TREE) -k check-floorplan own_checks NUM_CORES=$(NUM_CORES) \
-	  SCAN_FLUSH_DB=$(CLEAN_RESULTS)/6_final.odb CLOCK_TREE_DB=$(CLEAN_RESULTS)/6_final.odb \
-	  CLOCK_TREE_SPEF=$(CLEAN_RESULTS)/6_final.spef || status=1; \
-	$(MAKE) -j3 handoff RESULTS=$(CLEAN_RESULTS) CLOCK_TREE_LOGS=$(CLEAN_TREE)/build/own_checks HANDOFF_JOBS=3 || status=1; \
-	signoff run signoff/gumiho_ann.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff_full \
-	  -D results=$(patsubst $(PROJECT)/%,%,$(CLEAN_RESULTS)) || status=1; \
-	$(MAKE) eco-tree || status=1; \
-	$(MAKE) -C $(CLEAN_TREE) eco-layout NUM_CORES=$(NUM_CORES) ECO_PARASITICS=$(BUILD)/signoff_full/parasitics || status=1; \
-	$(MAKE) -C $(CLEAN_TREE) -k eco-checks NUM_CORES=$(NUM_CORES) || status=1; \
-	$(MAKE) eco-handoff RESULTS=$(CLEAN_RESULTS) ECO_RESULTS=$(CLEAN_ECO_RESULTS) ECO_OWN_CHECKS=$(CLEAN_TREE)/build/own_checks_eco || status=1; \
-	signoff run signoff/gumiho_ann_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff_eco \
-	  -D results=$(patsubst $(PROJECT)/%,%,$(CLEAN_RESULTS)) -D eco=$(patsubst $(PROJECT)/%,%,$(CLEAN_ECO_RESULTS)) \
-	  -D ecolog=$(patsubst $(PROJECT)/%,%,$(CLEAN_TREE))/build/flow/logs/asap7/gumiho_ann/lanes4_eco/5_5_read_error.log || status=1; \
+	{ \
+	  base_status=0; \
+	  $(MAKE) -C $(CLEAN_TREE) -k check-floorplan own_checks NUM_CORES=$(NUM_CORES) \
+	    SCAN_FLUSH_DB=$(CLEAN_RESULTS)/6_final.odb CLOCK_TREE_DB=$(CLEAN_RESULTS)/6_final.odb \
+	    CLOCK_TREE_SPEF=$(CLEAN_RESULTS)/6_final.spef || base_status=1; \
+	  $(MAKE) -j3 handoff RESULTS=$(CLEAN_RESULTS) CLOCK_TREE_LOGS=$(CLEAN_TREE)/build/own_checks HANDOFF_JOBS=3 || base_status=1; \
+	  signoff run signoff/gumiho_ann.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff_full $(BASE_VARS) || base_status=1; \
+	  exit $$base_status; \
+	} > $(BUILD)/signoff_base.log 2>&1 & base_job=$$!; \
+	$(MAKE) -C $(CLEAN_TREE) eco-layout NUM_CORES=$(NUM_CORES) || status=1; \
+	{ \
+	  eco_status=0; \
+	  $(MAKE) -C $(CLEAN_TREE) -k eco-checks NUM_CORES=$(NUM_CORES) || eco_status=1; \
+	  $(MAKE) eco-handoff RESULTS=$(CLEAN_RESULTS) ECO_RESULTS=$(CLEAN_ECO_RESULTS) ECO_OWN_CHECKS=$(CLEAN_TREE)/build/own_checks_eco || eco_status=1; \
+	  signoff run signoff/gumiho_ann_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff_eco $(ECO_VARS) \
+	    -D ecolog=$(CLEAN_LOGS)/lanes4_eco/5_5_read_error.log || eco_status=1; \
+	  exit $$eco_status; \
+	} > $(BUILD)/signoff_eco.log 2>&1 & eco_job=$$!; \
+	$(MAKE) -C $(CLEAN_TREE) eco-index-layout NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) -C $(CLEAN_TREE) -k eco-index-checks NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) eco-index-handoff INDEX_RESULTS=$(CLEAN_INDEX_RESULTS) INDEX_OWN_CHECKS=$(CLEAN_TREE)/build/own_checks_index || status=1; \
+	signoff run signoff/gumiho_ann_index.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff_index $(INDEX_VARS) \
+	  -D indexlog=$(CLEAN_LOGS)/lanes4_index/5_5_descriptor_index.log || status=1; \
+	wait $$base_job || status=1; \
+	wait $$eco_job || status=1; \
+	cat $(BUILD)/signoff_base.log $(BUILD)/signoff_eco.log; \
 	exit $$status
 
 # trial synthesis at three lane counts; make -j3 runs them side by side
@@ -236,8 +258,8 @@ trial-synth-%: $(PLATFORM_SETUP)/platform.mk
 SIGNOFF_CORES ?= 6
 SIGNOFF_RUN = signoff run signoff/gumiho_ann.toml -j $(SIGNOFF_CORES)
 
-.PHONY: ci ci-model ci-bench ci-early ci-eco
-ci: ci-model ci-bench ci-early ci-eco
+.PHONY: ci ci-model ci-bench ci-early ci-eco ci-index
+ci: ci-model ci-bench ci-early ci-eco ci-index
 
 ci-model:
 	python3 model/gumiho_model.py --self-test
@@ -253,6 +275,10 @@ ci-early: ci-place
 # release 1.3's patched copy: its model and cases, then its bench
 ci-eco: eco-model
 	signoff run signoff/gumiho_ann_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_ci_eco
+
+# release 1.4's patched copy: its model and cases, then its bench
+ci-index: eco-index-model
+	signoff run signoff/gumiho_ann_index.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_ci_index
 
 include flow/own_checks.mk
 include flow/handoff.mk

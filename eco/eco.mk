@@ -35,7 +35,6 @@ eco-synth: eco-tree
 
 # the patch: new registers and their cones, from the reference netlist
 ECO_BASE ?= $(RESULTS)
-ECO_PARASITICS ?= $(BUILD)/signoff_full/parasitics
 ECO_PATCH = $(ECO_RESULTS)/eco_patch.tcl
 ECO_STAMPS := $(WORK_HOME)/stamps/$(ECO_VARIANT)
 
@@ -43,22 +42,23 @@ ECO_STAMPS := $(WORK_HOME)/stamps/$(ECO_VARIANT)
 eco-patch: eco-synth
 	python3 eco/cone.py --reference $(ECO_RESULTS)/1_2_yosys.v --frozen $(ECO_BASE)/1_2_yosys.v --output $(ECO_PATCH)
 
-# The ECO opens release 1.2's final database and sign-off's extraction of
-# it, and is written as the fill stage of its own variant, from which the
-# flow's report and GDS stages make the final files. It is redone when the
-# scripts, the patch or the frozen layout's netlist and extraction differ.
-ECO_KEY_INPUTS = eco/read_error.tcl eco/cone.py $(ECO_PATCH) $(ECO_BASE)/6_final.v
+# The ECO opens release 1.2's final database, with the flow's extraction of
+# it for the figures before the edits, and is written as the fill stage of
+# its own variant, from which the flow's report and GDS stages make the
+# final files. It is redone when the scripts, the patch or the frozen
+# layout's netlist and extraction differ.
+ECO_KEY_INPUTS = eco/functional_eco.tcl eco/cone.py $(ECO_PATCH) $(ECO_BASE)/6_final.v $(ECO_BASE)/6_final.spef
 eco-layout: eco-patch
 	@mkdir -p $(ECO_STAMPS)
-	@{ cat $(ECO_KEY_INPUTS); grep -hv '^\*DATE' $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef; } | sha256sum > $(ECO_STAMPS)/layout.key.new
+	@cat $(ECO_KEY_INPUTS) | grep -v '^\*DATE' | sha256sum > $(ECO_STAMPS)/layout.key.new
 	@if cmp -s $(ECO_STAMPS)/layout.key.new $(ECO_STAMPS)/layout.key && [ -f $(ECO_STAMPS)/layout.done ]; then \
 	  echo "eco-layout: unchanged, kept"; rm $(ECO_STAMPS)/layout.key.new; \
 	else \
 	  rm -f $(ECO_STAMPS)/layout.done && mv $(ECO_STAMPS)/layout.key.new $(ECO_STAMPS)/layout.key && \
 	  cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb && \
 	  cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc && \
-	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT)/eco/read_error.tcl RUN_LOG_NAME_STEM=5_5_read_error \
-	    FLOW_VARIANT=$(ECO_VARIANT) ECO_PATCH=$(ECO_PATCH) ECO_PARASITICS=$(ECO_PARASITICS) && \
+	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=5_5_read_error \
+	    FLOW_VARIANT=$(ECO_VARIANT) ECO_PATCH=$(ECO_PATCH) ECO_SPEF=$(ECO_BASE)/6_final.spef ECO_STAGE=5_5_read_error ECO_PREFIX=eco && \
 	  $(MAKE) --no-print-directory eco-final && \
 	  touch $(ECO_STAMPS)/layout.done; \
 	fi
@@ -151,3 +151,70 @@ eco-index-cases-patch: eco-tree
 
 eco-index-model: eco-index-tree
 	$(call check_cases,$(INDEX_TREE),eco-index,eco/index_cases.patch)
+
+# reference netlist of release 1.4 and its patch against release 1.3's final
+# netlist, whose names are those of release 1.3's database. Synthesis maps
+# the upper half of the 26-bit address sum anew once its top input changes,
+# so the patch carries it and takes up to 100 cells.
+INDEX_VARIANT := $(FLOW_VARIANT)_index
+INDEX_RESULTS := $(WORK_HOME)/results/asap7/gumiho_ann/$(INDEX_VARIANT)
+INDEX_RTL_FILES = $(patsubst $(PROJECT)/rtl/%,$(INDEX_TREE)/rtl/%,$(RTL_FILES))
+INDEX_BASE ?= $(ECO_RESULTS)
+INDEX_PATCH = $(INDEX_RESULTS)/eco_patch.tcl
+INDEX_STAMPS := $(WORK_HOME)/stamps/$(INDEX_VARIANT)
+INDEX_STAGE := 5_5_descriptor_index
+
+.PHONY: eco-index-synth eco-index-patch eco-index-layout eco-index-final eco-index-checks eco-index-handoff eco-index-update-views
+eco-index-synth: eco-index-tree
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(INDEX_VARIANT) RTL_FILES="$(INDEX_RTL_FILES)"
+
+eco-index-patch: eco-index-synth
+	python3 eco/cone.py --reference $(INDEX_RESULTS)/1_2_yosys.v --frozen $(INDEX_BASE)/6_final.v --output $(INDEX_PATCH) --max-cells 100
+
+# The ECO opens release 1.3's final database, with release 1.3's own
+# extraction of it, which takes the platform's via resistances as sign-off's
+# does, for the figures before the edits.
+INDEX_KEY_INPUTS = eco/functional_eco.tcl eco/cone.py $(INDEX_PATCH) $(INDEX_BASE)/6_final.v $(INDEX_BASE)/5_5_read_error.spef
+eco-index-layout: eco-index-patch
+	@mkdir -p $(INDEX_STAMPS)
+	@cat $(INDEX_KEY_INPUTS) | grep -v '^\*DATE' | sha256sum > $(INDEX_STAMPS)/layout.key.new
+	@if cmp -s $(INDEX_STAMPS)/layout.key.new $(INDEX_STAMPS)/layout.key && [ -f $(INDEX_STAMPS)/layout.done ]; then \
+	  echo "eco-index-layout: unchanged, kept"; rm $(INDEX_STAMPS)/layout.key.new; \
+	else \
+	  rm -f $(INDEX_STAMPS)/layout.done && mv $(INDEX_STAMPS)/layout.key.new $(INDEX_STAMPS)/layout.key && \
+	  cp $(INDEX_BASE)/6_final.odb $(INDEX_RESULTS)/5_eco_start.odb && \
+	  cp $(INDEX_BASE)/6_final.sdc $(INDEX_RESULTS)/5_eco_start.sdc && \
+	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=$(INDEX_STAGE) \
+	    FLOW_VARIANT=$(INDEX_VARIANT) ECO_PATCH=$(INDEX_PATCH) ECO_SPEF=$(INDEX_BASE)/5_5_read_error.spef ECO_STAGE=$(INDEX_STAGE) ECO_PREFIX=index && \
+	  $(MAKE) --no-print-directory eco-index-final && \
+	  touch $(INDEX_STAMPS)/layout.done; \
+	fi
+	@test -f $(INDEX_STAMPS)/layout.done
+
+eco-index-final:
+	$(ORFS_LAYOUT) do-6_report do-gds FLOW_VARIANT=$(INDEX_VARIANT)
+	cp $(INDEX_RESULTS)/6_1_fill.sdc $(INDEX_RESULTS)/6_final.sdc
+
+# the own checks on release 1.4's layout; the floorplan is release 1.2's
+INDEX_OWN_CHECKS = $(BUILD)/own_checks_index
+eco-index-checks:
+	@status=0; \
+	FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb PLACED_DB=$(INDEX_RESULTS)/$(INDEX_STAGE).odb PLATFORM_SETUP=$(PLATFORM_SETUP) \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_index.log 2>&1 || status=1; \
+	grep -E '^(miss|FLOORPLAN|Error)' $(BUILD)/check_floorplan_index.log; \
+	python3 eco/new_endpoints.py $(WORK_HOME)/logs/asap7/gumiho_ann/$(INDEX_VARIANT)/$(INDEX_STAGE).log || status=1; \
+	$(MAKE) --no-print-directory -k scan_flush reset_sim reset_sim_final clock_tree clock_slew slvt_share correlation \
+	  OWN_CHECKS=$(INDEX_OWN_CHECKS) RESULTS=$(INDEX_RESULTS) SCAN_FLUSH_DB=$(INDEX_RESULTS)/6_final.odb \
+	  CLOCK_TREE_DB=$(INDEX_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(INDEX_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory -k utilization stage_margins OWN_CHECKS=$(INDEX_OWN_CHECKS) RESULTS=$(RESULTS) || status=1; \
+	exit $$status
+
+# hand-off views of release 1.4's layout, and its committed models
+eco-index-handoff:
+	$(MAKE) --no-print-directory -j3 handoff RESULTS=$(INDEX_RESULTS) HANDOFF_DIR=$(BUILD)/handoff_index \
+	  CLOCK_TREE_LOGS=$(INDEX_OWN_CHECKS) HANDOFF_JOBS=3
+
+eco-index-update-views:
+	mkdir -p views/index
+	cp $(BUILD)/handoff_index/gumiho_ann_slow.lib $(BUILD)/handoff_index/gumiho_ann_typical.lib \
+	  $(BUILD)/handoff_index/gumiho_ann_fast.lib views/index/

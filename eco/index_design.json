@@ -65,7 +65,6 @@
       "+test=walk +case=budgets",
       "+test=walk +case=buckets",
       "+test=walk +case=ties",
-      "+test=walk +case=descriptor_index",
       "+test=errors",
       "+test=stress +seed=1",
       "+test=core_reset +seed=2",

@@ -10,10 +10,12 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M6-$::env(MAX_ROUTING_LAYER)
 
-# sign-off's extraction of the frozen layout, for its figures before the edits
-read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
-read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+# an extraction of the frozen layout, for its figures before the edits
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 source $::env(ECO_PATCH)
+set stage $::env(ECO_STAGE)
+set prefix $::env(ECO_PREFIX)
 
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
@@ -159,6 +161,9 @@ set start {0 0}
 foreach port $eco_outputs {
   set start [port_location [$block findBTerm $port]]
 }
+if {$eco_outputs eq "" && $eco_changed_flops ne ""} {
+  set start [[find_inst [lindex $eco_changed_flops 0 0]] getLocation]
+}
 set inputs [dict create]
 foreach cell $eco_cells {
   lassign $cell name master pins
@@ -209,6 +214,11 @@ for {set round 0} {$round < 30} {incr round} {
               if {[lrange $other_pin 1 end] eq $reference} {
                 lappend points [dict get $position [lindex $other 0]]
               }
+            }
+          }
+          foreach changed $eco_changed_flops {
+            if {[lindex $changed 2] eq $reference} {
+              lappend points [[find_inst [lindex $changed 0]] getLocation]
             }
           }
         }
@@ -278,7 +288,7 @@ foreach cell $eco_cells {
     set master SDFHx${drive}_ASAP7_75t_$vt
     set inst_name $name
   } else {
-    set inst_name eco_$name
+    set inst_name ${prefix}_$name
   }
   set inst [odb::dbInst_create $block [$db findMaster $master] $inst_name]
   if {$inst eq "NULL"} {
@@ -312,7 +322,7 @@ foreach cell $eco_cells {
         }
       }
       new {
-        set net_name eco_[string map {. _} [lindex $reference 1]]
+        set net_name ${prefix}_[string map {. _} [lindex $reference 1]]
         set net [$block findNet $net_name]
         if {$net eq "NULL"} {
           set net [odb::dbNet_create $block $net_name]
@@ -326,6 +336,55 @@ foreach cell $eco_cells {
 foreach flop $eco_new_flops {
   set inst [find_inst $flop]
   [$inst findITerm SE] connect [[$block findBTerm scan_en] getNet]
+}
+
+# Registers whose data changed keep their place, scan and clock: their data
+# input moves to the new cone, and the old cone's cells that then drive
+# nothing are removed.
+foreach changed $eco_changed_flops {
+  lassign $changed flop pin_name reference
+  set inst [find_inst $flop]
+  if {$inst eq "NULL"} {
+    error "eco: register $flop is not in the database"
+  }
+  set iterm [$inst findITerm $pin_name]
+  set old_net [$iterm getNet]
+  if {[lindex $reference 0] eq "new"} {
+    set net [$block findNet ${prefix}_[string map {. _} [lindex $reference 1]]]
+  } else {
+    set net [nearest_copy [boundary_nets $reference] [location $iterm]]
+  }
+  if {$net eq "NULL" || $net eq ""} {
+    error "eco: no net for $flop/$pin_name from $reference"
+  }
+  $iterm disconnect
+  $iterm connect $net
+  puts "eco: [$inst getName]/$pin_name moved from [$old_net getName] to [$net getName]"
+  set unloaded [list $old_net]
+  while {$unloaded ne ""} {
+    set old_net [lindex $unloaded 0]
+    set unloaded [lrange $unloaded 1 end]
+    set loads [llength [$old_net getBTerms]]
+    foreach term [$old_net getITerms] {
+      if {[$term isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} continue
+    set driver [driver_of $old_net]
+    if {$driver eq ""} continue
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|ICG|fakeram)} $driver_master] || [lsearch -exact $added $driver_inst] >= 0} continue
+    foreach input [$driver_inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend unloaded [$input getNet]
+      }
+    }
+    lappend removed [list [$driver_inst getName] $driver_master]
+    odb::dbInst_destroy $driver_inst
+    odb::dbNet_destroy $old_net
+  }
 }
 puts "eco: [llength $added] cells added, [llength $removed] tie cells removed: $removed"
 foreach inst $added {
@@ -532,6 +591,9 @@ proc new_endpoints {} {
     set name [[find_inst $flop] getName]
     lappend pins [get_pins "$name/D"] [get_pins "$name/SI"]
   }
+  foreach changed $::eco_changed_flops {
+    lappend pins [get_pins "[[find_inst [lindex $changed 0]] getName]/[lindex $changed 1]"]
+  }
   foreach iterm $::scan_pins {
     lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
@@ -607,7 +669,7 @@ for {set round 0} {$round < 4} {incr round} {
   # A weak cell of the patch that drives a long new net gets a buffer at
   # its output, below the flow's 270 ps slew limit.
   foreach net [$block getNets] {
-    if {![string match eco_* [$net getName]]} continue
+    if {![string match ${prefix}_* [$net getName]]} continue
     set driver [driver_of $net]
     if {$driver eq ""} continue
     set slew 0.0
@@ -620,10 +682,10 @@ for {set round 0} {$round < 4} {incr round} {
     if {$slew <= $slew_limit} continue
     set index [llength $delay_cells]
     lassign [location $driver] x y
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name eco_slew_$index \
-      -net_name eco_slew_net_$index -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${prefix}_slew_$index \
+      -net_name ${prefix}_slew_net_$index -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     foreach inst [$block getInsts] {
-      if {[string match eco_slew_$index* [$inst getName]] && $inst ni $delay_cells} {
+      if {[string match ${prefix}_slew_$index* [$inst getName]] && $inst ni $delay_cells} {
         lappend delay_cells $inst
         lappend added $inst
       }
@@ -641,10 +703,10 @@ for {set round 0} {$round < 4} {incr round} {
     set cell [expr {$hold_margin - $slack > 15.0 ? "HB4xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
     set index [llength $delay_cells]
     lassign [location $iterm] x y
-    insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name eco_hold_$index \
-      -net_name eco_hold_net_$index -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name ${prefix}_hold_$index \
+      -net_name ${prefix}_hold_net_$index -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     foreach inst [$block getInsts] {
-      if {[string match eco_hold_$index* [$inst getName]] && $inst ni $delay_cells} {
+      if {[string match ${prefix}_hold_$index* [$inst getName]] && $inst ni $delay_cells} {
         lappend delay_cells $inst
         lappend added $inst
       }
@@ -676,9 +738,9 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_read_error_drc.rpt {*}$route_args -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt {*}$route_args -verbose 1
 report_step detailed_route
-set report [open $::env(REPORTS_DIR)/5_5_read_error_drc.rpt]
+set report [open $::env(REPORTS_DIR)/${stage}_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $report]]
 close $report
 puts "eco: $markers router violations"
@@ -696,7 +758,7 @@ foreach cell $removed {
 }
 
 # the routed ECO before fill, for the floorplan check
-orfs_write_db $::env(RESULTS_DIR)/5_5_read_error.odb
+orfs_write_db $::env(RESULTS_DIR)/$stage.odb
 
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -712,7 +774,7 @@ report_step write
 # own because extract_parasitics rewrites the wires of the block it reads.
 # It takes the platform's via resistances, as sign-off's extraction does,
 # in place of the fitted ones that the flow writes into the database.
-set script [open $::env(RESULTS_DIR)/5_5_read_error_extract.tcl w]
+set script [open $::env(RESULTS_DIR)/${stage}_extract.tcl w]
 puts $script {
   read_db $::env(RESULTS_DIR)/6_1_fill.odb
   set tech [[ord::get_db] getTech]
@@ -725,13 +787,13 @@ puts $script {
   close $rc
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_5_read_error.spef
+  write_spef $::env(RESULTS_DIR)/$::env(ECO_STAGE).spef
 }
 close $script
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-  $::env(RESULTS_DIR)/5_5_read_error_extract.tcl >@ stdout 2>@ stderr
+  $::env(RESULTS_DIR)/${stage}_extract.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_read_error.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
 }
 report_worst_slack -max
 report_worst_slack -min
