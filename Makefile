@@ -272,13 +272,14 @@ ci-bench:
 ci-early: ci-place
 	$(SIGNOFF_RUN) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff_ci_early
 
-# release 1.3's patched copy: its model and cases, then its bench
+# Release 1.3's and 1.4's patched copies: their models and cases, then
+# their benches. The coverage check also runs the extra benches, the new
+# tests among them, and fails on any run that does not pass.
 ci-eco: eco-model
-	signoff run signoff/gumiho_ann_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_ci_eco
+	signoff run signoff/gumiho_ann_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff_ci_eco
 
-# release 1.4's patched copy: its model and cases, then its bench
 ci-index: eco-index-model
-	signoff run signoff/gumiho_ann_index.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_ci_index
+	signoff run signoff/gumiho_ann_index.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff_ci_index
 
 include flow/own_checks.mk
 include flow/handoff.mk
