@@ -827,3 +827,52 @@ during a search.
        so a set and a clear never meet. The register keeps the set.
      - the assertion in ``gumiho_result_stream``; measured over every run of
        the review's simulations, no cycle held both
+
+Release 1.4 findings
+--------------------
+
+Release 1.4 mends the descriptor address of buckets past index 2^24 and is
+a functional ECO on release 1.3's routed database. The change was read,
+with the interface document, by a reviewer who had no part in it, working
+cases through the patched leaf fetch and in simulations of the patched
+copy, with a checker bound to the leaf fetch that compared every issued
+descriptor ID with the AR address. It found no fault in the mend. The
+cases worked were: index 2^24 crossed inside a burst, with and without
+``BUDGET`` cutting that burst; the crossing and a 4 KB boundary in one
+burst; ``DESC_BASE`` 0xFFFFFFC0, 0xFC0, 0x800, 0xC0000000 and 0xFFFFF000; a
+bucket that ends exactly at 2^24; first index 0xFFFFFF with count 65535
+(4,097 bursts, 196,605 IDs); several buckets of one query near 2^24; the
+same cases with fabric gaps and latency; and core and ``cfg_clk`` resets in
+a bucket.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - I1
+     - serious
+     - Every bucket entry with first index 0xFFFFFF and count 2, ``BUDGET``
+       2, ``DESC_BASE`` 0 and one query: the second burst reads address 0
+       instead of 0x40000000, because the leaf fetch kept the next
+       descriptor index in 24 bits. Every release from 1.0 to 1.3 does
+       this, with no error bit and no status.
+     - The leaf fetch keeps a 25-bit index and adds it whole to
+       ``DESC_BASE``. The burst tracker takes the ID from its low 24 bits,
+       so the ID stays ``k`` modulo 2^24.
+     - extra bench run ``test=walk +case=descriptor_index`` of
+       ``signoff/gumiho_ann_index.toml``, which fails on release 1.3's RTL;
+       ``equiv`` and ``rtl`` on release 1.4's final netlist
+   * - I2
+     - minor
+     - Every flop keeps the smallest drive of its function (``DFFHQNx1``,
+       ``SDFHx1`` after the scan swap), while the specification bars the
+       smallest drive on data paths.
+     - None in this release: its layout is an ECO on release 1.2's frozen
+       database, whose synthesis chose the flops. The miss stands in
+       ``signoff/pending`` (``flop_drive``) with its figure.
+     - the pending row and the README's table of targets

@@ -71,7 +71,12 @@ Data paths lose only the smallest drive of each function. The platform's
 own list bars every drive below x1 and the x1p5 drives (``*xp*``,
 ``*x1p*``), which takes 35 functions out of use altogether, among them
 ``NAND4``, ``NOR4``, ``OAI211``, ``MAJI`` and ``HA``. Tie cells, flops and
-latches keep all their drives. The delay cells stay out of data paths and
+latches keep all their drives, against the specification's technology
+set-up, which bars the smallest drive on every data path. Synthesis
+therefore maps every flop to ``DFFHQNx1``, and the scan swap makes each an
+``SDFHx1``. This miss stands in ``signoff/pending`` (``flop_drive``) with
+its figure, since the released layouts are ECOs on release 1.2's frozen
+database. The delay cells stay out of data paths and
 are freed only for hold repair. The scan flops and clock gates are placed
 by the scan swap and the clock gate wrapper, and the bar keeps repair from
 adding or resizing any, so every flop keeps the drive and flavour that it
@@ -558,90 +563,118 @@ ORFS's final steps add fill, extract the block with OpenRCX into
 signoff`` builds a clean checkout of HEAD to this stage before it runs the
 project's checks and ``signoff``.
 
-Release 1.3 functional ECO
---------------------------
+Functional ECOs
+---------------
 
 Release 1.3 adds the read error register as an ECO on release 1.2's final
-database, whose RTL, scripts and flow stay as they are, so that ``make``
-still builds release 1.2's layout. ``eco/eco.mk`` holds its stages, and
-``make signoff`` runs them after release 1.2's sign-off, since they read its
-extraction.
+database, and release 1.4 mends the descriptor index as an ECO on release
+1.3's final database. Release 1.2's RTL, scripts and flow stay as they are,
+so that ``make`` still builds its layout. ``eco/eco.mk`` holds the stages of
+both, which share ``eco/cone.py`` and ``eco/functional_eco.tcl``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Target
+   * - Release 1.3
+     - Release 1.4
      - Step
    * - ``make eco-tree``
-     - copies ``rtl``, ``tb``, ``tests`` and ``model`` to ``build/eco/tree`` and
-       applies ``eco/rtl.patch``, ``model.patch``, ``bench.patch`` and
-       ``cases.patch``
+     - ``make eco-index-tree``
+     - copies ``rtl``, ``tb``, ``tests`` and ``model`` to ``build/eco/tree``
+       and applies ``eco/rtl.patch``, ``model.patch``, ``bench.patch`` and
+       ``cases.patch``; release 1.4's copy (``build/eco_index/tree``) then
+       also takes ``eco/index.patch``, ``index_model.patch``,
+       ``index_bench.patch`` and ``index_cases.patch``
    * - ``make eco-synth``
+     - ``make eco-index-synth``
      - synthesizes the patched RTL with the same script, as the variant
-       ``lanes4_eco``; its ``1_2_yosys.v`` is the ECO's reference netlist
+       ``lanes4_eco`` or ``lanes4_index``; its ``1_2_yosys.v`` is the ECO's
+       reference netlist
    * - ``make eco-patch``
-     - ``eco/cone.py`` writes the cells to copy, as Tcl
+     - ``make eco-index-patch``
+     - ``eco/cone.py`` writes the cells to copy, as Tcl, against release
+       1.2's synthesized netlist or release 1.3's final netlist, whose names
+       are those of the database that the ECO opens
    * - ``make eco-layout``
-     - ``eco/read_error.tcl`` on release 1.2's ``6_final.odb`` and sign-off's
-       ``SS.spef`` and ``FF.spef``, written as ``6_1_fill.odb`` of the ECO's
-       variant, then ORFS's report and GDS steps (``make eco-final``)
+     - ``make eco-index-layout``
+     - ``eco/functional_eco.tcl`` on the frozen ``6_final.odb``, written as
+       ``6_1_fill.odb`` of the ECO's variant, then ORFS's report and GDS
+       steps (``make eco-final``, ``make eco-index-final``)
    * - ``make eco-checks``, ``make eco-handoff``
+     - ``make eco-index-checks``, ``make eco-index-handoff``
      - the own checks and the hand-off views on the ECO's layout
 
 ``eco/cone.py`` takes as new each register of the reference netlist whose
-name the frozen netlist lacks. Two registers that synthesis names itself
-(``_182904_`` and ``_182905_``, ``_183614_`` and ``_183615_`` in the frozen
-netlist) are matched by the registers and ports in their data cones, since
-ABC maps the same logic to other gates in each synthesis. From each new
-register's data input, and from each output whose driver reaches it, the
-script collects the cells back to existing registers, input ports and nets
-whose logic the frozen netlist already has. That logic is found by a hash
-of each net's cone in which registers and ports stand for themselves and
-buffers are transparent. The read error register gives 15 cells, the
-register among them, at most 50 allowed. A boundary input names a register
-pin or the frozen nets of the same logic, and the Tcl side connects the
-new load to the nearest of the nets that buffers copy that signal to.
+name the frozen netlist lacks. Registers that synthesis names itself are
+matched by the registers and ports in their data cones, since ABC maps the
+same logic to other gates in each synthesis. From each new register's data
+input, from each output whose driver reaches a new register, and from the
+data input of each existing register whose cone reaches one, the script
+collects the cells back to existing registers, input ports and nets whose
+logic the frozen netlist already has. That logic is found by a hash of each
+net's cone in which registers and ports stand for themselves and buffers
+are transparent. A boundary input names a register pin or the frozen nets
+of the same logic, and the Tcl side connects the new load to the nearest of
+the nets that buffers copy that signal to.
 
-``eco/read_error.tcl`` then:
+``eco/functional_eco.tcl`` names its cells and nets with the ECO's own
+prefix (``eco`` for release 1.3, ``index`` for release 1.4) and its logs and
+files with the ECO's stage (``5_5_read_error``, ``5_5_descriptor_index``).
+It then:
 
-1. reads the database, the flow SDC and sign-off's extraction, and removes
-   the fill;
+1. reads the database, the flow SDC and an extraction of the frozen layout
+   (the flow's final extraction for release 1.3, release 1.3's own for
+   release 1.4), and removes the fill;
 2. places each new cell at the mean of the pins that it connects to,
    repeated 30 times so that chains of new cells settle between their ends,
-   and creates it there (the register as ``SDFHx1``, clocked from the
-   nearest flop's leaf net whose path to ``core_clk`` has no gate);
-3. removes the tie cells of ``m_result_tdata[62]`` and ``[126]`` and drives
-   them from the copied buffers;
-4. stitches the register into the nearest ``core_clk`` chain after its
-   nearest member, taking over the scan data that fed the next member. That
-   chain then has 1,419 flops and chain 0 1,417, two apart, so each chain
-   from there to the shortest passes one flop to its neighbour at their
-   common edge, and hold cells left driving nothing are removed. Every
-   ``core_clk`` chain then has 1,418 flops;
-5. legalizes the new cells with every other cell locked;
-6. times the new endpoints (the register's data and scan inputs, each scan
-   input that a splice moved, and the two outputs) on the placement
-   estimate, routes the changed nets with an incremental global route, and
-   times them again on the global-route estimate;
-7. buffers any new net of the patch over 250 ps of slew at the estimate,
+   and creates it there (a new register as the ``SDFH`` of its drive,
+   clocked from the nearest flop's leaf net whose path to ``core_clk`` has
+   no gate);
+3. removes the tie cells of outputs that the patch drives and drives them
+   from the copied cells;
+4. moves the data input of each register whose logic changed to the copied
+   cone, and removes the cells of the old cone that then drive nothing;
+5. stitches each new register into the nearest ``core_clk`` chain after its
+   nearest member, taking over the scan data that fed the next member. When
+   the chains then differ by more than one flop, each chain from there to
+   the shortest passes one flop to its neighbour at their common edge, and
+   hold cells left driving nothing are removed;
+6. legalizes the new cells with every other cell locked;
+7. times the new endpoints (the new registers' data and scan inputs, the
+   data inputs that moved, each scan input that a splice moved, and the
+   outputs that the patch drives) on the placement estimate, routes the
+   changed nets with an incremental global route, and times them again on
+   the global-route estimate;
+8. buffers any new net of the patch over 250 ps of slew at the estimate,
    puts a delay cell in front of each new endpoint under 20 ps of hold at
    FF, legalizes and routes those nets again, and times them once more;
-8. routes the nets without wires with ``detailed_route`` and the route
+9. routes the nets without wires with ``detailed_route`` and the route
    stage's arguments, stops on any violation, writes the routed database
-   before fill (``5_5_read_error.odb``, for the floorplan check), fills and
-   writes ``6_1_fill.odb``;
-9. extracts the result with the platform's via resistances, as sign-off
-   does, and times the new endpoints once more.
+   before fill (for the floorplan check), fills and writes
+   ``6_1_fill.odb``;
+10. extracts the result with the platform's via resistances, as sign-off
+    does, and times the new endpoints once more.
 
 ``eco/new_endpoints.py`` holds the logged figures to the placement margin
 (120 ps), the global-route margin (35 ps setup, 0 ps hold, after the hold
-step) and 0 ps on the extraction. Timing of only the changed nets over
-sign-off's extraction would need ``est::estimate_parasitic_net``, which
-stops OpenROAD 26Q2 with a segmentation fault in
-``computeAverageCutResistance``, so the estimates cover every net. The
-detailed route reruns the router's pin access for every cell, which takes
-most of its 28 minutes on 4 threads, and starts with about 440 violations
-where the new wires meet the old, which its first three passes clear.
+step) and 0 ps on the extraction. Timing of only the changed nets over the
+frozen extraction would need ``est::estimate_parasitic_net``, which stops
+OpenROAD 26Q2 with a segmentation fault in ``computeAverageCutResistance``,
+so the estimates cover every net. The detailed route reruns the router's
+pin access for every cell, which takes most of its time, and starts with a
+few hundred violations where the new wires meet the old, which its first
+passes clear.
+
+Release 1.3's read error register gives 15 cells, the register among them,
+at most 50 allowed. It drives ``m_result_tdata[62]`` and ``[126]`` in place
+of their tie cells and joins chain 7, after which chains 7 to 1 each pass
+one flop west and every ``core_clk`` chain has 1,418 flops.
+
+Release 1.4 adds bit 24 of the next descriptor index. Synthesis maps the
+upper half of the 26-bit address sum anew once that bit enters it, so the
+patch copies that half with the register's own cone, 85 cells at most 100
+allowed, and the data inputs of the address and skid registers of address
+bits 30 and 31 move to it.
 
 Gated SRAM clocks and lane fences
 ---------------------------------

@@ -24,8 +24,8 @@ outline, pins, LEF, placement and clock tree kept.
   patched RTL's netlist into release 1.2's final database, stitches the
   register into chain 7 and keeps every ``core_clk`` chain at 1,418 flops,
   repairs slew and hold on the new nets only, routes the changed nets and
-  writes the layout and its views (doc/flow.rst, section Release 1.3
-  functional ECO).
+  writes the layout and its views (doc/flow.rst, section Functional
+  ECOs).
 - ``signoff/gumiho_ann_eco.toml`` signs it off with the same limits, a
   ``[frozen]`` table from release 1.2's final database, and the targets of
   no existing cell moved and at most 50 cells added.

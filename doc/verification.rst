@@ -438,7 +438,53 @@ caught, because no slot reaches the list input within 15 cycles of a last
 handshake (design review E8), so the ports cannot show it. Not covered by
 a bench run: a query that meets only count-0 buckets (the model's
 self-test has one), and bits 62 and 126 while TVALID is low, which the
-interface leaves free. The bench runs in CI through ``make ci-eco``.
+interface leaves free. ``make ci-eco`` runs the bench and the coverage
+check in CI, and the coverage check runs the extra benches and fails on a
+run that does not pass, which the bench check alone leaves out.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4's copy (``make eco-index-tree``, ``build/eco_index/tree``) takes
+release 1.3's patches and then ``eco/index.patch`` for the RTL,
+``eco/index_model.patch``, ``eco/index_bench.patch`` and
+``eco/index_cases.patch``, and ``signoff/gumiho_ann_index.toml`` judges it.
+The model already forms ``DESC_BASE + 64k`` modulo 2^32 with the index
+unmasked, so only ``make_cases.py`` changes. It writes
+``descriptor_index.txt``, whose bursts and results come from the model, and
+the bench patch points the copy's bench at the copy's cases.
+``make eco-index-cases-patch`` writes the cases patch, and
+``make eco-index-model`` fails when the cases differ from it.
+
+Each query of the case scans one bucket that passes index 2^24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DESC_BASE``
+     - Bucket (first index, count), ``BUDGET``
+     - Bursts (address, ARLEN)
+   * - 0
+     - 0xFFFFFF, 2; 2
+     - ``3fffffc0 00``, ``40000000 00``
+   * - 0x800
+     - 0xFFFFF0, 40; 40
+     - ``40000400 0f``, ``40000800 0f``, ``40000c00 07``
+   * - 0xC0000000
+     - 0xFFFFF0, 40; 40
+     - ``fffffc00 0f``, ``00000000 0f``, ``00000400 07``
+   * - 0xFFFFF000
+     - 0xFFFFF0, 40; 40
+     - ``3fffec00 0f``, ``3ffff000 0f``, ``3ffff400 07``
+
+The main bench keeps its twelve runs, so the case runs as an extra bench of
+the main bench's top (``test=walk +case=descriptor_index``). On release
+1.3's RTL it fails at the second burst of the first query (``AR 00000000
+ARLEN 0, case expects 40000000 ARLEN 0``), and each of the other three
+queries alone fails at its second burst. With the mend every run passes.
+``make ci-index`` runs the bench and the coverage check, which runs the
+case, in CI. The coverage check was seen to fail on release 1.3's RTL with
+that message.
 
 Clock slew
 ----------
