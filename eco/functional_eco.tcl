@@ -386,7 +386,7 @@ foreach changed $eco_changed_flops {
     odb::dbNet_destroy $old_net
   }
 }
-puts "eco: [llength $added] cells added, [llength $removed] tie cells removed: $removed"
+puts "eco: [llength $added] cells added, [llength $removed] cells removed: $removed"
 foreach inst $added {
   puts "eco: added [$inst getName] [[$inst getMaster] getName] at [um [$inst getLocation]]"
 }
