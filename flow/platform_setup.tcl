@@ -51,9 +51,17 @@ set data_bars {SDF* ICG* DFFHQx4_ASAP7_75t_* HB*_ASAP7_75t_*}
 # markers of run 08, so the five-input NAND, whose only drive it is, is
 # barred too
 lappend data_bars NAND5xp2_ASAP7_75t_*
+
+# Flops and latches keep every drive. FLOP_DRIVE_BAR=1 bars their smallest
+# drive too, so that synthesis maps to DFFHQNx2 and the scan swap makes
+# SDFHx2. It is a trial set-up, written to a PLATFORM_SETUP folder of its own.
+set full_drive_functions {DFFHQN DFFLQN DFFHQ DFFLQ DHL DLL SDFH SDFL ICG}
+if {[info exists ::env(FLOP_DRIVE_BAR)] && $::env(FLOP_DRIVE_BAR) eq "1"} {
+  set full_drive_functions {ICG}
+}
 dict for {function members} $drives {
   if {[string match {TIE*} $function] || [dict size $members] < 2} continue
-  if {$function in {DFFHQN DFFLQN DFFHQ DFFLQ DHL DLL SDFH SDFL ICG}} continue
+  if {$function in $full_drive_functions} continue
   set smallest [lindex [lsort -stride 2 -index 1 -real $members] 0]
   lappend data_bars ${smallest}_*
 }
