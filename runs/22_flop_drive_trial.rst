@@ -21,7 +21,7 @@ and logs, so it needed no change. The set-up is written again only when the
 script or ``flow/layer_rc.tcl`` changes, so the variable must go with a
 ``PLATFORM_SETUP`` folder of its own.
 
-The trial ran at commit e24d10f in a clone with an empty build folder, one
+The trial ran at commit 4e7498e in a clone with an empty build folder, one
 target at a time, on 4 threads (the global-route stage on 1, as the
 Makefile sets)::
 

@@ -414,7 +414,7 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 13,302 cells without the SRAMs (19 added, 6 removed)
    * - `22_flop_drive_trial <22_flop_drive_trial.rst>`_
-     - e24d10f, ``FLOP_DRIVE_BAR=1`` (release 1.2 RTL and flow, every register ``SDFHx2``, 4 threads)
+     - 4e7498e, ``FLOP_DRIVE_BAR=1`` (release 1.2 RTL and flow, every register ``SDFHx2``, 4 threads)
      - global route; clock tree 356.2 ps and 86.5 ps skew at SS on the placement estimate
      - +59.5 (global route)
      - 0.0
