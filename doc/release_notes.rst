@@ -1,6 +1,38 @@
 Gumiho-ANN release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 mends the descriptor address of buckets that pass index 2^24.
+The leaf fetch kept the next descriptor index in 24 bits, so a bucket whose
+descriptors reach index 2^24 or more (first index up to 0xFFFFFF, count up
+to 65535) read them from ``DESC_BASE + 64 (k mod 2^24)``, the start of the
+database, with no error bit and no status. Every release from 1.0 to 1.3
+carries this fault. The leaf fetch now keeps a 25-bit index and adds it to
+``DESC_BASE`` whole, and the descriptor ID stays ``k`` modulo 2^24
+(interface document, section Search).
+
+- ``eco/index.patch`` widens the index register and the sum in
+  ``gumiho_leaf_fetch``. ``eco/index_model.patch``, ``eco/index_bench.patch``
+  and ``eco/index_cases.patch`` add the case ``descriptor_index``, whose four
+  queries scan buckets across index 2^24, inside a 4 KB page and across the
+  address wrap. It fails on release 1.3's RTL and passes on release 1.4's.
+- The change is a functional ECO on release 1.3's routed database
+  (``make eco-index-layout``, doc/flow.rst, section Functional ECOs), with
+  release 1.2's outline, pins, LEF and clock tree and every existing cell
+  in place. ``signoff/gumiho_ann_index.toml`` signs it off with the same
+  limits and a ``[frozen]`` table from release 1.3's final database.
+
+Every flop still has the smallest drive of its function (``SDFHx1``), against
+the specification's bar on the smallest drive on data paths. The layouts
+since release 1.2 are ECOs on its frozen database, whose synthesis chose the
+flops, so the miss stands in ``signoff/pending`` (``flop_drive``). Trial 22
+(runs/22_flop_drive_trial.rst) measured the bar on release 1.2's RTL and
+flow: every flop becomes ``SDFHx2`` and the stage margins hold through
+global route, but the clock tree's estimate at SS reads 352.4 ps of
+insertion and 82.8 ps of skew, over the 350 ps and 80 ps limits.
+
 Release 1.3
 -----------
 

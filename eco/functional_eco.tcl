@@ -286,7 +286,7 @@ foreach cell $eco_cells {
       error "eco: new register $name is a $master, which has no scan twin"
     }
     set master SDFHx${drive}_ASAP7_75t_$vt
-    set inst_name $name
+    set inst_name [db_name $name]
   } else {
     set inst_name ${prefix}_$name
   }

@@ -18,13 +18,14 @@ synth = "$index/1_2_yosys.v"
 odb = "$index/6_final.odb"
 gds = "$index/6_final.gds"
 
-# The new index bit is the one new clock sink. The address registers of its
-# two top bits keep their cells and take a new data cone, and the cells of
-# the old cone that then drive nothing are removed.
+# The new index bit is the one new clock sink. The address and skid
+# registers of address bits 30 and 31 keep their cells and take a new data
+# cone, and the 16 cells of the old cone that then drive nothing are
+# removed (run 23). The register is named as the database escapes it.
 [frozen]
 start = "$eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_leaf_fetch.next_index_q[24]$_DFFE_PP_"]
+except = ["u_leaf_fetch.next_index_q[24]$_SDFFE_PP0P_", "u_leaf_fetch.next_index_q\\[24\\]$_SDFFE_PP0P_", "_096886_", "_096888_", "_096889_", "_096892_", "_096893_", "_096894_", "_096895_", "_135852_", "_177137_", "_177138_", "_177139_", "_177140_", "_177141_", "_177142_", "_177143_", "place12706"]
 reason = "the new register's clock pin, and cells of the old address cone left driving nothing"
 
 [[goal]]
