@@ -33,6 +33,14 @@ flow: every flop becomes ``SDFHx2`` and the stage margins hold through
 global route, but the clock tree's estimate at SS reads 352.4 ps of
 insertion and 82.8 ps of skew, over the 350 ps and 80 ps limits.
 
+Run 23 (runs/23_index_eco.rst), ``make signoff`` at commit feb9400 from an
+empty build, built release 1.4's layout: 98 cells added, 16 cells of the old
+address cone removed, no cell moved, and the new endpoints at +166.9 ps of
+setup at placement, +186.4 ps extracted and +20.1 ps of hold. Its sign-off
+failed ``frozen``, ``parasitics``, ``power``, ``ir`` and ``rebuilt``, so
+release 1.4 is not signed off. The stage and configuration have been
+mended since but not run again.
+
 Release 1.3
 -----------
 

@@ -422,3 +422,12 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 
      - 21,365 at placement
+   * - `23_index_eco <23_index_eco.rst>`_
+     - 05ce482 for the release 1.2 stages from an empty build, then make signoff at feb9400 (6 threads)
+     - GDS of releases 1.2, 1.3 and 1.4; ``gumiho_ann`` SIGNOFF PASS, 29 passed; ``gumiho_ann_eco`` SIGNOFF PASS, 30 passed; ``gumiho_ann_index`` failed frozen, parasitics, power, ir and rebuilt (slack check passed)
+     - +186.4 (new endpoints, ECO extraction)
+     - 
+     - +20.1 (new endpoints, FF)
+     - 0
+     - 0
+     - 98 added, 16 removed

@@ -22,6 +22,37 @@ cells on scan inputs.
 
 ## Status
 
+Release 1.4 mends the descriptor address of buckets past index 2^24 (every
+release from 1.0 to 1.3 read them from the start of the database) as a
+functional ECO on release 1.3's routed database: `eco/index.patch` and its
+test patches, the stages `make eco-index-*`, and
+`signoff/gumiho_ann_index.toml`. The descriptor index case fails on release
+1.3's RTL and passes on release 1.4's, and a review of the mend found no
+fault. Run 23, `make signoff SIGNOFF_RECORD=--record NUM_CORES=6` at commit
+feb9400 from an empty build (runs/23_index_eco.rst), ended SIGNOFF PASS for
+release 1.2 (29 passed) and release 1.3 (30 passed), and built release
+1.4's layout (98 cells added, 16 removed, none moved, new endpoints +166.9
+ps setup at placement and +186.4 ps extracted). **Release 1.4 is not signed
+off**: its sign-off failed `frozen` (the removed cells were not listed),
+`parasitics`, `power` and `ir` (the new register's nets, most likely its
+unescaped name in the database) and `rebuilt` (no committed models yet).
+The stage and configuration are mended at the commit after feb9400 but not
+run again. Every flop keeps the smallest drive of its function, a miss
+listed as `flop_drive` in `signoff/pending` with trial 22's figures
+(runs/22_flop_drive_trial.rst). Correlation and the lane register spread
+still fail, as in every release.
+
+| Target (specification) | Limit | Figure, with its run | State |
+|---|---|---|---|
+| descriptor address past index 2^24 | `DESC_BASE + 64k` modulo 2^32, ID `k` modulo 2^24 | extra bench `test=walk +case=descriptor_index` passes on release 1.4's RTL, fails on 1.3's (`make ci-index`) | met in RTL |
+| release 1.4 ECO: cells moved, added | 0 and at most 100 | 0 moved, 98 added, 16 removed (run 23) | met |
+| new endpoints, placement, global route, extraction | +120, +35 and 0 ps setup, 0 hold | +166.9, +230.5 and +186.4 ps; hold +20.1 ps (run 23) | met |
+| sign-off of release 1.4 | SIGNOFF PASS | failed: frozen, parasitics, power, ir, rebuilt (run 23) | open |
+| smallest drive barred on data paths | no register at the smallest drive | 11,429 registers at `SDFHx1`; trial 22 with the bar: 0, but clock tree 352.4 ps and 82.8 ps at SS on the estimate | open |
+| lane register spread, correlation | as below | unchanged from release 1.2 | open |
+
+### Release 1.3
+
 Release 1.3 adds the read error bit (bits 62 and 126 of every result beat)
 as a functional ECO on release 1.2's routed database, with release 1.2's
 outline, pins, LEF, placement and clock tree kept. The RTL, model, bench
@@ -150,7 +181,7 @@ SIGNOFF_RECORD=--record NUM_CORES=12` at commit b61d6ba from an empty build
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file, top `gumiho_ann` (release 1.2) |
-| `eco/` | release 1.3: patches of the RTL, model, bench and cases, the ECO's scripts and make targets |
+| `eco/` | releases 1.3 and 1.4: patches of the RTL, model, bench and cases, the ECO scripts and make targets |
 | `tb/` | self-checking testbench, twelve runs |
 | `model/` | Python reference model and the case generator |
 | `tests/cases/` | generated test cases (`model/make_cases.py`) |
@@ -181,7 +212,9 @@ mutants, takes the flow through global placement, checks the floorplan and
 scan targets, and runs `signoff --early` on the placed database. For
 release 1.3 it writes the patched copy, runs its model's self-test and
 cases (`make eco-model`), and runs `signoff run signoff/gumiho_ann_eco.toml
---only lock,design,bench`.
+--only lock,design,bench,coverage`, and the same for release 1.4's copy
+(`make eco-index-model`, `signoff/gumiho_ann_index.toml`); the coverage
+check runs the extra benches.
 
 The sign-off command is
 
@@ -198,7 +231,10 @@ and runs `signoff run signoff/gumiho_ann.toml` in both modes. It then runs
 release 1.3's ECO on the final database and sign-off's extraction of it
 (`make eco-layout`), the own checks and views on the ECO's layout
 (`make eco-checks`, `make eco-handoff`), and `signoff run
-signoff/gumiho_ann_eco.toml`. It needs about 21 GB of
+signoff/gumiho_ann_eco.toml` beside release 1.2's sign-off, and release
+1.4's ECO on release 1.3's final database (`make eco-index-layout`,
+`eco-index-checks`, `eco-index-handoff`) with `signoff run
+signoff/gumiho_ann_index.toml`. It needs about 21 GB of
 memory in the ECO stage's detailed route (20.7 GB in run 13). `make signoff SIGNOFF_RECORD=--record` also
 writes the run's figures to `runs/signoff.csv`.
 
