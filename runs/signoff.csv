@@ -31,3 +31,19 @@ gumiho_ann_eco,setup_slack_ns,0.06071
 gumiho_ann_eco,synth_cells,99025
 gumiho_ann_eco,timed_endpoints,60921
 gumiho_ann_eco,wire_length_um,646385
+gumiho_ann_index,bench_cycles_per_query,1164
+gumiho_ann_index,bench_search_end_ns,91689
+gumiho_ann_index,bench_search_start_ns,69794
+gumiho_ann_index,cell_area_um2,13307.6
+gumiho_ann_index,core_area_um2,39331
+gumiho_ann_index,die_area_um2,41098.3
+gumiho_ann_index,excepted_endpoints,255
+gumiho_ann_index,exceptions,13
+gumiho_ann_index,hold_slack_ns,0.014522
+gumiho_ann_index,max_delays_ns,11.176
+gumiho_ann_index,period_ns,1.176
+gumiho_ann_index,power_mw,49.2779
+gumiho_ann_index,setup_slack_ns,0.06071
+gumiho_ann_index,synth_cells,99005
+gumiho_ann_index,timed_endpoints,60926
+gumiho_ann_index,wire_length_um,646723
