@@ -672,7 +672,7 @@ one flop west and every ``core_clk`` chain has 1,418 flops.
 
 Release 1.4 adds bit 24 of the next descriptor index. Synthesis maps the
 upper half of the 26-bit address sum anew once that bit enters it, so the
-patch copies that half with the register's own cone, 98 cells in run 23 at most 100
+patch copies that half with the register's own cone, 98 cells in run 24, at most 100
 allowed, and the data inputs of the address and skid registers of address
 bits 30 and 31 move to it.
 

@@ -367,6 +367,14 @@ Release 1.3 is an ECO on release 1.2's layout: the outline, the pins and
 their order, the LEF and the clock tree are release 1.2's, and only the
 timing models (``views/eco``) and the netlist change.
 
+Release 1.4 reads descriptor ``k`` of a bucket from ``DESC_BASE + 64k``
+modulo 2^32 for every ``k`` up to 2^24 + 65534, as the interface document
+gives in section Search, Tree layout; releases 1.0 to 1.3 read indices from
+2^24 on at ``DESC_BASE + 64 (k mod 2^24)``. The ports and the result format
+are release 1.3's. Release 1.4 is an ECO on release 1.3's layout, with the
+same outline, pins, LEF and clock tree; its timing models are in
+``views/index``.
+
 Power
 -----
 
@@ -461,6 +469,10 @@ Release 1.3's ECO adds the read error register to chain 7, and chains 7 to
 1 each pass one flop to their western neighbour, so every ``core_clk`` chain
 then has 1,418 flops, chain 0's data at ``scan_out[0]`` is as shifted in, and
 the ``core_clk`` flops number 11,344.
+Release 1.4's ECO adds the next descriptor index's bit 24 to chain 5, after
+``u_tree_walker.search_base_q[10]``, so chain 5 has 1,419 flops and its
+data at ``scan_out[5]`` is inverted, the other seven ``core_clk`` chains keep
+1,418, and the ``core_clk`` flops number 11,345.
 The test patterns are made from the hand-off netlist.
 
 The chip's test controller drives ``scan_mode`` and ``scan_en`` to 1 in

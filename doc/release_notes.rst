@@ -33,13 +33,16 @@ flow: every flop becomes ``SDFHx2`` and the stage margins hold through
 global route, but the clock tree's estimate at SS reads 352.4 ps of
 insertion and 82.8 ps of skew, over the 350 ps and 80 ps limits.
 
-Run 23 (runs/23_index_eco.rst), ``make signoff`` at commit feb9400 from an
-empty build, built release 1.4's layout: 98 cells added, 16 cells of the old
-address cone removed, no cell moved, and the new endpoints at +166.9 ps of
-setup at placement, +186.4 ps extracted and +20.1 ps of hold. Its sign-off
-failed ``frozen``, ``parasitics``, ``power``, ``ir`` and ``rebuilt``, so
-release 1.4 is not signed off. The stage and configuration have been
-mended since but not run again.
+Run 24 (runs/24_index_signoff.rst), ``make signoff`` at commit e06bee5,
+built release 1.4's layout: 98 cells added, 16 cells of the old address
+cone removed, no cell moved, and the new endpoints at +166.9 ps of setup at
+placement, +186.4 ps extracted and +24.7 ps of hold. Its models are in
+``views/index``, and the release run of ``signoff/gumiho_ann_index.toml``
+on it at 84f21d6 ended SIGNOFF PASS (32 checks passed, faults 12 of 12, record 18 of 18), with setup +60.7 ps,
+hold +14.5 ps and 49.28 mW at TT. Release 1.4 is not signed off, because
+correlation (25.1% of nets, 43.0% of endpoints) and the lane register
+spread still fail, as in release 1.3, and every register keeps the
+smallest drive; all three stand in ``signoff/pending``.
 
 Release 1.3
 -----------

@@ -431,3 +431,12 @@ reports at the last stage reached. A record of each run is beside this file.
      - 0
      - 0
      - 98 added, 16 removed
+   * - `24_index_signoff <24_index_signoff.rst>`_
+     - make signoff at e06bee5 on run 23's build folder (6 threads); release run at 84f21d6
+     - GDS of releases 1.2, 1.3 and 1.4; ``gumiho_ann`` SIGNOFF PASS, 29 passed; ``gumiho_ann_eco`` SIGNOFF PASS, 30 passed; ``gumiho_ann_index`` release run SIGNOFF PASS
+     - +60.7 (sign-off); +186.4 (new endpoints, ECO extraction)
+     - 
+     - +14.5 (sign-off); +24.7 (new endpoints, FF)
+     - 0
+     - 0
+     - 98 added, 16 removed

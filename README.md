@@ -11,14 +11,14 @@ carries a read error bit, set when a descriptor read of that query failed.
 The block is one flat ASAP7 layout built with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![cells of the routed block, with the ECO's cells marked](runs/21_eco.png)
+![cells of release 1.4's routed block, with its ECO's cells marked](runs/24_index_signoff.png)
 
-The picture shows the cells of release 1.3's layout (grey) around the
+The picture shows the cells of release 1.4's layout (grey) around the
 twelve centroid bank columns and the bucket table in the north-east
-corner. The 19 cells that its ECO added to release 1.2's routed layout are
-marked in red: the read error register near the result pins on the east
-edge, its cone beside the lanes' distance registers, a buffer, and three delay
-cells on scan inputs.
+corner. The 98 cells that its ECO added to release 1.3's routed layout are
+marked in red: the copied upper half of the descriptor address sum and the
+new index register between the lane 2 and lane 3 bank columns, beside the
+leaf fetch's address registers, and a few cells above lane 3's column.
 
 ## Status
 
@@ -28,30 +28,46 @@ functional ECO on release 1.3's routed database: `eco/index.patch` and its
 test patches, the stages `make eco-index-*`, and
 `signoff/gumiho_ann_index.toml`. The descriptor index case fails on release
 1.3's RTL and passes on release 1.4's, and a review of the mend found no
-fault. Run 23, `make signoff SIGNOFF_RECORD=--record NUM_CORES=6` at commit
-feb9400 from an empty build (runs/23_index_eco.rst), ended SIGNOFF PASS for
-release 1.2 (29 passed) and release 1.3 (30 passed), and built release
-1.4's layout (98 cells added, 16 removed, none moved, new endpoints +166.9
-ps setup at placement and +186.4 ps extracted). **Release 1.4 is not signed
-off**: its sign-off failed `frozen` (the removed cells were not listed),
-`parasitics`, `power` and `ir` (the new register's nets, most likely its
-unescaped name in the database) and `rebuilt` (no committed models yet).
-The stage and configuration are mended at the commit after feb9400 but not
-run again. Every flop keeps the smallest drive of its function, a miss
-listed as `flop_drive` in `signoff/pending` with trial 22's figures
-(runs/22_flop_drive_trial.rst). Correlation and the lane register spread
-still fail, as in every release.
+fault. Run 24, `make signoff SIGNOFF_RECORD=--record NUM_CORES=6` at commit
+e06bee5 (runs/24_index_signoff.rst), ended SIGNOFF PASS for release 1.2
+(29 passed) and release 1.3 (30 passed) and built release 1.4's layout,
+whose sign-off then failed only on run 23's pending rows and the missing
+models. With its models committed at 84f21d6, the release run of
+`signoff/gumiho_ann_index.toml` on run 24's layout ended SIGNOFF PASS
+(32 checks passed, faults 12 of 12, record 18 of 18). Every register keeps the smallest drive of its function, a
+miss listed as `flop_drive` in `signoff/pending` with trial 22's figures
+(runs/22_flop_drive_trial.rst), and correlation and the lane register
+spread still fail, as in every release, so release 1.4 is not signed off.
+The table gives run 24's figures for release 1.4.
 
 | Target (specification) | Limit | Figure, with its run | State |
 |---|---|---|---|
-| descriptor address past index 2^24 | `DESC_BASE + 64k` modulo 2^32, ID `k` modulo 2^24 | extra bench `test=walk +case=descriptor_index` passes on release 1.4's RTL, fails on 1.3's (`make ci-index`) | met in RTL |
-| release 1.4 ECO: cells moved, added | 0 and at most 100 | 0 moved, 98 added, 16 removed (run 23) | met |
-| new endpoints, placement, global route, extraction | +120, +35 and 0 ps setup, 0 hold | +166.9, +230.5 and +186.4 ps; hold +20.1 ps (run 23) | met |
-| sign-off of release 1.4 | SIGNOFF PASS | failed: frozen, parasitics, power, ir, rebuilt (run 23) | open |
+| descriptor address past index 2^24 | `DESC_BASE + 64k` modulo 2^32, ID `k` modulo 2^24 | extra bench `test=walk +case=descriptor_index` passes on release 1.4's RTL, fails on 1.3's (`make ci-index`) | met |
+| ECO: existing cells moved, cells added | 0 and at most 100 | 0 moved, 98 added, 16 removed (`frozen` 7 of 7) | met |
+| ECO's LEF | equal to release 1.2's | byte-equal (`rebuilt` against `views/gumiho_ann.lef`) | met |
+| new endpoints, placement, global route, extraction | +120, +35 and 0 ps setup, 0 hold | +166.9, +230.5 and +186.4 ps; hold +24.6 ps after the hold step, +24.7 ps extracted (`eco/new_endpoints.py`) | met |
+| setup and hold, routed and extracted | 0 ps | sign-off +60.7 ps setup, +14.5 ps hold, both modes | met |
+| insertion delay and skew | 350 ps and 80 ps | 268.2 to 325.5 ps and 57.3 ps at SS, 206.3 ps and 32.9 ps at FF | met |
+| clock slew at every tree pin | 70 ps at every corner and mode | 68.2 ps at SS | met |
+| scan chains flushed | every chain | 9 of 9, chain 5 1,419 flops, the other `core_clk` chains 1,418 | met |
+| four-state reset simulation | no unknown control output | pass on the reference and the final netlist | met |
+| power at the workload, IR drop | at most 55 mW at TT; budget 44.5 mW | 49.28 mW; drop 1.00% on VDD, 1.11% on VSS | met against 55 mW; 4.78 mW over the budget |
+| SLVT share, utilization | at most 32%; 53% within 1 point | 0.18%; release 1.2's floorplan, 53.12% | met |
 | smallest drive barred on data paths | no register at the smallest drive | 11,429 registers at `SDFHx1`; trial 22 with the bar: 0, but clock tree 352.4 ps and 82.8 ps at SS on the estimate | open |
-| lane register spread, correlation | as below | unchanged from release 1.2 | open |
+| lane register spread | each lane within its channel and 8 um | lane 0 at x 14.6 to 81.4 um against 58.6 to 78.6 um, every lane over, as release 1.2 | open after the recorded attempts |
+| correlation | 95% within 10% wire, 15 ps slack | 25.1% of nets, 43.0% of endpoints | open after the recorded attempts |
+| sign-off | SIGNOFF PASS | run 24 with committed models: release run at 84f21d6 SIGNOFF PASS (32 checks passed, faults 12 of 12, record 18 of 18) | met |
 
 ### Release 1.3
+
+![cells of release 1.3's routed block, with its ECO's cells marked](runs/21_eco.png)
+
+The picture shows the cells of release 1.3's layout (grey) around the
+twelve centroid bank columns and the bucket table in the north-east
+corner. The 19 cells that its ECO added to release 1.2's routed layout are
+marked in red: the read error register near the result pins on the east
+edge, its cone beside the lanes' distance registers, a buffer, and three delay
+cells on scan inputs.
 
 Release 1.3 adds the read error bit (bits 62 and 126 of every result beat)
 as a functional ECO on release 1.2's routed database, with release 1.2's
@@ -59,7 +75,7 @@ outline, pins, LEF, placement and clock tree kept. The RTL, model, bench
 and cases of release 1.2 stay as committed, and `eco/` holds the patches
 that `make eco-tree` applies to a copy, the script that copies the new
 register's cone from the patched RTL's netlist (`eco/cone.py`) and the ECO
-stage (`eco/read_error.tcl`). The ECO adds 19 cells and removes 6 (two tie
+stage (`eco/functional_eco.tcl`). The ECO adds 19 cells and removes 6 (two tie
 cells and four hold cells left unloaded when the chains were rebalanced),
 moves no cell, and keeps every `core_clk` chain at 1,418 flops. Its own
 sign-off configuration, `signoff/gumiho_ann_eco.toml`, ended SIGNOFF PASS
@@ -191,7 +207,7 @@ SIGNOFF_RECORD=--record NUM_CORES=12` at commit b61d6ba from an empty build
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration and flow notes, verification, design review, release notes |
 | `runs/` | run records and the table of runs |
-| `views/` | committed LEF and timing models of release 1.2, and of release 1.3 in `views/eco` |
+| `views/` | committed LEF and timing models of release 1.2, of release 1.3 in `views/eco` and of release 1.4 in `views/index` |
 
 ## Tools
 
@@ -266,5 +282,7 @@ loaded. It then checks the LEF against the database and the GDS, each
 model's port arcs against the layout's timing, and each model's core_clk
 insertion against the clock tree check. The LEF and the models of run 20's
 layout (release 1.2) are committed in `views/` and compared with a fresh build at sign-off
-(`make update-views` copies them). doc/integration.rst gives what the chip
+(`make update-views` copies them). Releases 1.3 and 1.4 keep that LEF;
+their models are in `views/eco` and `views/index` (`make eco-update-views`,
+`make eco-index-update-views`). doc/integration.rst gives what the chip
 needs to place the two instances.
