@@ -866,7 +866,9 @@ a bucket.
        so the ID stays ``k`` modulo 2^24.
      - extra bench run ``test=walk +case=descriptor_index`` of
        ``signoff/gumiho_ann_index.toml``, which fails on release 1.3's RTL;
-       ``equiv`` and ``rtl`` on release 1.4's final netlist
+       ``equiv`` and ``rtl`` on release 1.4's final netlist, and the
+       whole bench, coverage and mutants, in the release run on run 24's
+       layout (runs/24_index_signoff.rst)
    * - I2
      - minor
      - Every flop keeps the smallest drive of its function (``DFFHQNx1``,
