@@ -6,6 +6,9 @@ the main checkout, whose build folder held run 23's stages. The content keys
 kept every release 1.2 stage. ``eco/functional_eco.tcl`` differs from run
 23's, so both ECO stages ran again. Release 1.3's ECO gave run 21's cells,
 chains and figures again, and ``rebuilt`` passed against ``views/eco``.
+The command took 2 hours 25 minutes and exited with an error, because the
+release 1.4 sign-off failed as below and the floorplan check (lane spread)
+and correlation fail at every level.
 
 Results
 -------
