@@ -424,7 +424,7 @@ edge as that of any other access, or one cycle later. After a ``cfg_clk``
 reset the first request is sampled at the fifth ``cfg_clk`` edge after
 ``cfg_rst_n`` rises, at the earliest. An access pending while the core is in
 reset is acknowledged at the third or fourth ``cfg_clk`` edge after
-``core_rst_n`` rises.
+``core_rst_n`` rises, and a table read-back at the fourth or fifth.
 
 Registers
 ~~~~~~~~~
